@@ -1,0 +1,152 @@
+Lafayette-CDR interface
+=======================
+
+This note gives what is seen at the ports and registers of ``lafayette_cdr``.
+Numbers and rules that the specification (Lafayette-CDR specification) already
+gives are not repeated here.
+
+Ports
+-----
+
+=================  ====  =====  =====  ==========  =============================================
+port               dir   width  edge   clock       function
+=================  ====  =====  =====  ==========  =============================================
+``clk``            in    1      south              core clock, 941 ps
+``rst_n``          in    1      south  async       core reset, active low
+``reg_rst_n``      in    1      south  async       register reset, active low
+``reg_clk_en``     in    1      south  ``clk``     register clock phase, high every second cycle
+``band_sample``    in    512    west   ``clk``     band *b*, lane *k* at ``[128*b + 8*k +: 8]``
+``band_valid``     in    4      west   ``clk``     one valid per band
+``sym_soft``       in    256    north  ``clk``     symbol *n* at ``[8*n +: 8]``, n = 0 oldest
+``sym_decision``   in    64     north  ``clk``     symbol *n* at ``[2*n +: 2]``
+``sym_valid``      in    1      north  ``clk``     all 32 symbols valid
+``rot_code``       out   28     east   ``clk``     code *b* at ``[7*b +: 7]``
+``rot_valid``      out   1      east   ``clk``     codes updated in this cycle
+``s_axi_*``        both  106    south  ``reg_clk`` AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``        in    1      south  ``clk``     scan shift enable, low in functional mode
+``scan_in``        in    8      south  ``clk``     scan chain inputs
+``scan_out``       out   8      south  ``clk``     scan chain outputs
+=================  ====  =====  =====  ==========  =============================================
+
+The AXI4-Lite port has ``awaddr``, ``awvalid``, ``awready``, ``wdata``,
+``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``,
+``araddr``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid`` and
+``rready``, each with the prefix ``s_axi_``. There is no ``PROT`` signal.
+Inputs are sampled and outputs change only at ``reg_clk`` edges, which are the
+``clk`` edges that follow a ``clk`` edge at which ``reg_clk_en`` was high.
+
+Every output is driven by a register. Between updates ``rot_code`` holds its
+value with ``rot_valid`` low. ``s_axi_rdata``, ``s_axi_rresp`` and
+``s_axi_bresp`` hold the last response's values while their VALID is low.
+
+Band and symbol inputs
+----------------------
+
+A band sample word is taken in every core cycle in which its ``band_valid`` bit
+is high and the band is active. The window counts a cycle only when every band
+that is active and still enabled is valid, so the front ends of the enabled
+bands must present their valids together. Symbols are taken in every core cycle
+with ``sym_valid`` high. Nothing else limits the rate, and there is no
+back-pressure.
+
+AXI4-Lite transfers
+-------------------
+
+The slave handles one write and one read at a time, independently of each
+other.
+
+* Write. ``awready`` and ``wready`` are high while the slave has no address or
+  no data for the current write. The address and the data can come in either
+  order or together. The write takes effect at the ``reg_clk`` edge at which
+  the later of the two handshakes completes, and ``bvalid`` rises after that
+  edge. A new write is accepted once ``bvalid`` and ``bready`` have met.
+* Read. ``arready`` is high while no read is under way. The read data is the
+  value held before the edge of the address handshake. For registers
+  ``rvalid`` rises after that edge. A history read (``HIST_I``) waits for the
+  SRAM, which can take several core cycles, and then returns its data. A new
+  read is accepted once ``rvalid`` and ``rready`` have met.
+* ``wstrb`` selects the bytes written. A write with no strobe changes nothing
+  and answers OKAY.
+
+Responses:
+
+==========  =============================================================
+response    when
+==========  =============================================================
+OKAY        a read of any register, a legal write
+SLVERR      a write to a read-only register, a write of an illegal value
+            (the register keeps its old value), a ``HIST_I`` read while
+            the core is in reset (data zero)
+DECERR      any address not in the map (a read returns zero)
+==========  =============================================================
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit words. Unlisted bits read zero and
+ignore writes.
+
+========  ================  ====  =======  ============================================================
+address   name              type  reset    fields
+========  ================  ====  =======  ============================================================
+0x000     ``CONTROL``       RW    0        [3:0] ``band_enable``, [8] ``loop_freeze``
+0x004     ``WINDOW``        RW    10       [3:0] ``window_log2``, 4 to 10
+0x008     ``LANE_OFFSET``   RW    0        [3:0] ``lane_offset``, 0 to the largest legal value
+0x00C     ``TONE_COMMIT``   RW    0        [0] commit pending; writing 1 requests a commit
+0x010     ``TONE_WORD0``    RW    0        [23:0] tone word of band 0; 0x014, 0x018, 0x01C for bands 1 to 3
+0x020     ``LOOP_GAIN``     RW    0x0110   [7:0] ``kp``, [15:8] ``ki``
+0x024     ``SKEW_SCALE1``   RW    0x1000   [15:0] signed, 12 fraction bits; 0x028, 0x02C for bands 2 and 3
+0x040     ``STATUS``        RO             [3:0] active bands, [4] band 0 gave the reference at the last
+                                           close, [5] tone commit pending, [6] core in reset,
+                                           [31:16] window closes since core reset, modulo 2^16
+0x050     ``BAND_STATUS0``  RO             [8:0] fill count, [16] last stored window saturated;
+                                           0x054, 0x058, 0x05C for bands 1 to 3
+0x060     ``PHASE0``        RO             [15:0] phase of band 0's running sums; 0x064 to 0x06C for bands 1 to 3
+0x074     ``SKEW1``         RO             [15:0] skew of band 1; 0x078, 0x07C for bands 2 and 3
+0x080     ``JOINT_PHASE``   RO             [15:0]
+0x084     ``ROT_CODE``      RO             [27:0] the four codes as at the ``rot_code`` port
+0x090     ``HIST_SELECT``   RW    0        [7:0] age (0 is the newest result), [9:8] band
+0x094     ``HIST_I``        RO             I of the selected result; the read also latches Q
+0x098     ``HIST_Q``        RO             Q latched by the last ``HIST_I`` read
+========  ================  ====  =======  ============================================================
+
+``band_enable``, ``window_log2`` and ``lane_offset`` are loaded into the core at
+the next window close. Tone words are loaded only by a commit. Writing 1 to
+``TONE_COMMIT`` sets the pending bit, and the bit clears once the core has
+loaded all four tone words at a window close. A core reset also loads them and
+clears the bit. Writing 0 has no effect. ``LOOP_GAIN`` and ``loop_freeze`` act
+in the next core cycle.
+
+``PHASE``, ``SKEW``, ``BAND_STATUS`` and the reference bit are final 24 core
+cycles after the last sample of a window. A ``HIST_I`` read of an age at or
+beyond the band's fill count returns zero for I and Q without an SRAM access.
+
+Requests that meet
+------------------
+
+==============================================  ==========================================================
+case                                            outcome
+==============================================  ==========================================================
+AXI read and write of one register completing   the read returns the value from before the write
+at the same ``reg_clk`` edge
+history readback meeting a window close         the readback waits for a core cycle with no close access,
+                                                and returns the word as it stands in that cycle; a close
+                                                write at the same address is either before or after it,
+                                                and the order is free
+readback of an age while a close stores         the age counts from the newest result at the moment of
+                                                the SRAM read, so the same age can name the next word
+write to ``band_enable``, ``window_log2``,      no effect on the current window; the value loaded is the
+``lane_offset`` in mid-window                   one held at the close, and earlier writes are lost
+write to a tone word in mid-window              no effect until a commit; a commit applies all four at
+                                                the next close and restarts every history
+write of an illegal ``lane_offset`` or          SLVERR, the register keeps its old value
+``window_log2``
+``band_enable`` cleared for a band whose valid  the band is ignored by the window count at once and made
+has stopped                                     inactive at the next close, its partial result discarded
+band 0 disabled                                 every skew holds, ``STATUS[4]`` reads 0
+skew update and symbol update in one cycle      one coder update, at most one step per code
+register reset during a transfer                the transfer is abandoned with no response
+core reset during a transfer                    register transfers complete; a ``HIST_I`` read ends with
+                                                SLVERR and zero data
+``reg_clk_en`` high in two consecutive cycles   not allowed; the testbench flags it as an error
+==============================================  ==========================================================

@@ -1,0 +1,361 @@
+Lafayette-CDR specification
+===========================
+
+Lafayette-CDR recovers the symbol timing of one 112 Gb/s PAM4 receiver lane and
+estimates the skew between the lane's four frequency bands. Each band comes from
+its own ADC and carries a pilot tone. The block correlates every band against its
+tone, keeps a history of 256 window results per band, turns the running sums into
+phase with one shared CORDIC, and converts the phase differences against band 0
+into skews. A Mueller-Muller detector and a proportional-integral loop filter
+track the joint phase of the lane from the equalizer's symbols. The rotator coder
+adds each band's skew to the joint phase and drives four 7-bit phase rotator
+codes.
+
+The block is a hard macro on ASAP7, closed at 1.0625 GHz (941 ps) at SS, 0.63 V,
+100 C, and the chip places eight copies. Ports and registers are specified in
+the interface document (Lafayette-CDR interface). The reference model
+(``model/``) is the executable form of this document and produces every value
+that the testbench checks.
+
+Names
+-----
+
+============================  ==============================================
+item                          name
+============================  ==============================================
+top module and sign-off level ``lafayette_cdr``, hardened flat
+clocks (SDC)                  ``clk`` (core), ``reg_clk`` (register clock)
+modes                         ``func``, ``shift``
+sizing parameter              ``PILOT_SAMPLES``, taps per band, 1 to 4
+============================  ==============================================
+
+We harden one level. The only traffic between units at full rate is inside the
+datapath, and a partition would add boundary budgets and a split IR budget.
+
+Clocks and resets
+-----------------
+
+``clk`` is the only clock source. It enters at the middle of the south edge.
+
+The register clock ``reg_clk`` is ``clk`` passed through an integrated clock
+gate (``ICGx1_ASAP7_75t_R`` behind ``cdr_clock_gate``). The pin ``reg_clk_en``
+is captured in the core register ``reg_clk_en_q``, and that register alone
+enables the gate in functional mode. The chip's clock controller drives
+``reg_clk_en`` high in every second core cycle, so a rising edge of ``reg_clk``
+coincides with the core edge after the one that sampled ``reg_clk_en`` high.
+The controller clocks its AXI master on the same edges. ``reg_clk_en`` must
+never be high at two consecutive core edges, and the testbench asserts this.
+
+The SDC defines ``reg_clk`` on the gate output as a generated clock of ``clk``
+with edges 1, 2 and 5 (1,882 ps). Both clocks share one tree and one source,
+so every transfer between them is an ordinary timed path of one core period.
+There are no asynchronous clocks.
+
+The register clock gate has no reset term, and ``reg_clk_en_q`` has no reset.
+A core reset therefore never changes the rate of ``reg_clk``, and the register
+port keeps its timing through a core reset.
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each
+pin is asynchronous and passes a two-stage synchronizer (``cdr_sync``) clocked
+in its own domain, whose output is that domain's synchronous reset. No flop has
+an asynchronous reset, because no ASAP7 scan flop has one. Every other clock
+gate's enable includes its domain's synchronous reset, so a reset reaches flops
+whose group is idle.
+
+If edge *k* is the first ``clk`` edge at which ``rst_n`` is sampled high, the
+synchronized reset is released after edge *k*\ +1, and inputs captured at edge
+*k*\ +2 and later are accepted. The register domain behaves alike on
+``reg_clk`` edges. ``reg_clk_en`` must keep toggling while ``reg_rst_n`` is low,
+or the register domain cannot see its reset.
+
+What each reset does:
+
+* Core reset alone. The datapath, the window timer, the NCO phase accumulators,
+  the history write pointers and fill counts, the running sums, the CORDIC and
+  delay pipeline, the skews and phases, the detector, the loop filter state, the
+  joint phase and the rotator codes are cleared. While the reset is asserted the
+  core loads its active configuration from the registers, tone words included.
+  Register contents are kept. Band samples and symbols are ignored until the
+  reset is released. Register accesses complete normally, and a history
+  readback made while the core is in reset ends with SLVERR and zero data.
+* Register reset alone. Every register returns to its reset value, which
+  disables every band from the next window close, while the core keeps running.
+  The AXI port holds every READY and VALID output low while the reset is
+  asserted, and a transfer in progress is abandoned without a response.
+
+Formats
+-------
+
+============================  ========================================================
+quantity                      format
+============================  ========================================================
+band sample                   8-bit two's complement
+tone reference                8-bit two's complement, from the sine table
+product                       16-bit two's complement, exact
+window accumulator            24-bit two's complement, saturating in every cycle
+running sum                   32-bit two's complement, exact
+CORDIC x and y                34-bit two's complement
+phase, joint phase, skew      16 bits, one full turn is 2^16
+detector error                16-bit two's complement
+loop integrator               24-bit two's complement, saturating
+rotator code                  7 bits, modulo 128
+============================  ========================================================
+
+Rounding is truncation (arithmetic shift) inside the CORDIC and round-half-up
+everywhere else. Round-half-up of *v* over 2^n is ``(v + 2^(n-1)) >> n`` with an
+arithmetic shift.
+
+Pilot correlator
+----------------
+
+Each band has ``PILOT_SAMPLES`` taps. With the tap step
+``step = floor(16 / PILOT_SAMPLES)``, tap *s* reads lane
+``lane_offset + s * step`` of its band. The largest legal ``lane_offset`` is
+``15 - (PILOT_SAMPLES - 1) * step`` (7 at two taps), so the last tap never reads
+past lane 15. Band *b*, lane *k* is ``band_sample[128*b + 8*k +: 8]``.
+
+Each band has a 24-bit NCO phase accumulator that advances by
+``16 * tone_word`` in every core cycle, whatever the band's enable or valid.
+The reference phase of tap *s* in the cycle in which the sample is at the pins
+is ``nco + lane * tone_word``, where ``nco`` is the accumulator's value in that
+cycle, and the table address is that phase rounded to 8 bits:
+``address = ((nco + lane * tone_word + 2^15) mod 2^24) >> 16``. The
+``lane * tone_word + 2^15`` term is a per-tap offset register, recomputed from
+the next configuration at every window close.
+
+The sine table holds ``table[j] = floor(127 * sin(2*pi*j/256) + 0.5)`` for the
+quarter wave *j* = 0 to 64, and the rest follows by symmetry:
+``sin(a) = table[a mod 64]`` in the first quadrant, ``table[64 - a mod 64]`` in
+the second, and the negatives of those in the third and fourth. The two
+references are ``ref_i = sin(address + 64)`` (the cosine) and
+``ref_q = -sin(address)``. The products are ``sample * ref_i`` and
+``sample * ref_q``.
+
+In every counted cycle the accumulator adds the sum of the band's tap products,
+``acc = sat24(acc + sum of products)``, where ``sat24`` clamps to
+[-2^23, 2^23 - 1]. A window is saturated if any clamp happened in it. At the
+window close the accumulators become the window result (I, Q and the saturated
+flag), and the next window starts from zero.
+
+Window
+------
+
+A window is ``2^window_log2`` counted cycles (``window_log2`` from 4 to 10,
+1,024 after reset). A core cycle is counted when every band that is active and
+still enabled in ``band_enable`` has its ``band_valid`` high. A band is active
+from the window close after its enable bit was set until the window close after
+the bit was cleared. With no band active and enabled every cycle counts, so an
+idle block still closes windows and can pick up new settings.
+
+Each band accumulates exactly the counted cycles. Its input capture opens when
+``band_valid`` is high and the band is active, and a count flag is captured with
+the samples and carried down its pipeline.
+
+At each window close, which follows the last counted cycle, for each band:
+
+* The band's result is stored when the band was active in the window, is still
+  enabled, and no tone commit happens at this close. Otherwise the result is
+  discarded and the band's history is cleared (fill count, write pointer and
+  running sums to zero). A band that becomes active therefore starts from
+  cleared accumulators, fill count and running sums, and a band whose valid has
+  stopped can be disabled without a core reset.
+* ``band_enable``, ``window_log2`` and ``lane_offset`` are loaded into the active
+  configuration, and the per-tap offsets are recomputed.
+* If a tone commit is pending, all four tone words are loaded together, all four
+  NCO accumulators restart from zero, and every band's result of this close is
+  discarded, so every history restarts from empty. Without a commit, tone words
+  written to the registers have no effect.
+
+The first sample of the next window sees the new configuration.
+
+History
+-------
+
+Each band has a 256x64 SRAM (``fakeram_256x64`` behind ``cdr_history_ram``), a
+write pointer, a fill count from 0 to 256 and two 32-bit running sums. A stored
+result is the word ``{sign-extended Q, sign-extended I}`` (I in bits 31 to 0).
+At a close that stores, the band reads its oldest word at the write pointer,
+writes the new one at the same address in the next core cycle, and updates
+``sum = sum + new - (fill == 256 ? oldest : 0)`` for I and Q. The write pointer
+then advances and the fill count grows to at most 256. Since each result is
+within 24 bits, 256 of them fit in 32 bits and the sums never overflow.
+
+The SRAM is clocked by ``clk`` through the history's own clock gate, which
+opens for a close access, a readback or the core reset. A history readback uses
+a core cycle in which no close access is made, so it waits at most two cycles
+for a close.
+
+Delay estimator
+---------------
+
+The running sums of the four bands enter one pipelined vectoring CORDIC in four
+consecutive cycles, band 0 first. The CORDIC works on 34-bit x and y, two guard
+bits over the 32-bit sums, because the vectoring gain of 1.647 would overflow 32
+bits at large unsaturated pilots. It starts with ``x = sum_i``, ``y = sum_q`` and
+``z = 0``. If ``x < 0`` it first negates x and y and sets ``z = 2^15``. Then
+for *i* = 0 to 15, with the old x and y on the right:
+
+* if ``y >= 0``: ``x = x + (y >>> i)``, ``y = y - (x >>> i)``, ``z = z + atan[i]``
+* else: ``x = x - (y >>> i)``, ``y = y + (x >>> i)``, ``z = z - atan[i]``
+
+``z`` is kept modulo 2^16 and is the band's phase. The angle constants are
+``atan[i] = floor(atan(2^-i) * 2^16 / (2*pi) + 0.5)``: 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0. Two iterations are done in each
+pipeline stage.
+
+For bands 1 to 3 the phase difference ``diff = phase_b - phase_0``, taken
+modulo 2^16 as a signed 16-bit value, is scaled by the band's
+``skew_scale`` (signed, 12 fraction bits) and rounded:
+``skew_b = sat16((diff * skew_scale + 2^11) >> 12)``. The scale is the ratio
+that turns a pilot phase difference into rotator phase, set by software from
+the tone spacing. Band 0's skew is zero.
+
+Skew ``b`` is updated at a close only if both band 0 and band ``b`` stored a
+result at that close. While band 0 is disabled, or has not yet stored a result
+since it was enabled, every skew holds its last value, so a phase shift common
+to all pilots never appears as a false skew. The status register shows whether
+band 0 gave the reference at the last close. All updated skews change
+together, once per window, and they start a coder update (a skew update)
+whenever at least one of them changed.
+
+Mueller-Muller detector and loop filter
+---------------------------------------
+
+Symbol *n* (n = 0 is the oldest) has soft value ``y[n]`` (8-bit signed) and
+decision ``d[n] = 2 * sym_decision[2n +: 2] - 3``, one of -3, -1, +1, +3. The
+detector pairs adjacent symbols within a cycle only, since the 32 delivered
+symbols are not contiguous with the previous cycle's (the lane carries about
+52.7 symbols per core cycle). The 31 Mueller-Muller terms
+``y[n]*d[n-1] - y[n-1]*d[n]`` are summed as one product per symbol:
+
+``error = sum over n = 0..31 of y[n] * (d[n-1] - d[n+1])``, with
+``d[-1] = d[32] = 0``.
+
+The error fits 16 bits (at most 32 * 128 * 6). The detector takes all 32
+symbols in every cycle, with no stall.
+
+The loop filter runs once for each valid symbol cycle, with the gains ``kp`` and
+``ki`` (8-bit unsigned):
+
+* ``integrator = sat24(integrator + error * ki)``, unless ``loop_freeze`` is set
+* ``step = (error * kp + integrator + 2^9) >> 10``, using the new integrator
+* ``joint_phase = joint_phase + step`` modulo 2^16, unless ``loop_freeze`` is
+  set
+
+``loop_freeze`` acts only on the integrator and the joint phase. The step is
+within 16 bits.
+
+Rotator coder
+-------------
+
+A coder update happens in a cycle with a new joint phase from a valid symbol
+cycle, with a skew update, or with both, and both together make one update.
+For each band the target is the joint phase plus the band's skew, rounded to
+7 bits: ``target = ((joint_phase + skew_b + 2^8) mod 2^16) >> 9``. With
+``d = (target - code) mod 128``, the code steps up by one for ``d`` from 1 to
+64, down by one for ``d`` from 65 to 127, and holds for 0. Codes wrap modulo
+128, so the code takes the short way across the seam. Code *b* is
+``rot_code[7*b +: 7]``. ``rot_valid`` is high in each cycle whose codes come
+from an update, including an update that moved no code.
+
+Pipeline and latency
+--------------------
+
+Latencies are counted in core cycles from the cycle in which an input is at the
+pins to the cycle in which the result is at the pins, so they equal the number
+of register stages between them. The sums below are fixed, and the reference
+model uses them.
+
+============================  ====================================================================  =====  =====
+path                          stages                                                                cycles limit
+============================  ====================================================================  =====  =====
+symbols to codes              capture, terms, sum tree 2, loop filter 2, joint phase, target, code  9      12
+last window sample to codes   capture, operands, products, accumulate, close, running sums,         24     32
+                              CORDIC 10 and 3 for band 3, difference, scale 2, target, code
+============================  ====================================================================  =====  =====
+
+In detail, with the last counted sample at the pins in cycle *L*, its capture
+register is loaded at the end of cycle *L*. The accumulators hold the full
+window in cycle *L*\ +4, when the window result is registered and the SRAM read
+is made. The write and the running sums follow in cycle *L*\ +5. Band *b*
+enters the CORDIC in cycle *L*\ +6+\ *b* and its phase leaves it ten stages
+later. The skews of all bands are loaded at the end of cycle *L*\ +21, the
+targets at the end of *L*\ +22 and the codes at the end of *L*\ +23, so the
+updated codes are at the pins in cycle *L*\ +24.
+
+A symbol cycle at the pins in cycle *t* gives a new joint phase at the end of
+cycle *t*\ +6. The targets take the joint phase and the skews as they stand in
+cycle *t*\ +7, and the codes are at the pins with ``rot_valid`` in cycle *t*\ +9.
+
+A valid bit travels beside every stage of the correlators, the delay estimator,
+the detector, the loop filter and the coder, and each stage's clock gate
+follows the valid of the data entering it. A pipeline therefore drains after
+the last valid input and then holds. The window close travels down a free
+running delay line of its own, so it follows the last counted cycle whatever
+the valids do later.
+
+Clock gating and power states
+-----------------------------
+
+Every register group is behind a ``cdr_clock_gate``. Only the valid bits, the
+synchronizers, the NCO phase accumulators, the AXI handshake state, the window
+timer with its close delay line, ``reg_clk_en_q`` and ``rot_valid`` run free.
+
+================================  ===================================================
+gate                              enable
+================================  ===================================================
+band *b* input capture            ``band_valid[b]`` and band *b* active, or reset
+correlator operands, products     valid bit of the entering data, or reset
+correlator accumulator            counted data entering, window close, or reset
+history running sums              window close, or reset
+history SRAM                      close access, readback, or reset
+CORDIC, difference, scale stages  valid bit of the entering data, or reset
+symbol capture                    ``sym_valid``, or reset
+detector, loop filter, coder      valid bit of the entering data, or reset
+configuration registers           their write strobes, or register reset
+register clock                    ``reg_clk_en_q`` (test enable ``scan_en``)
+================================  ===================================================
+
+The test enable of every gate is ``scan_en``, so in ``shift`` mode every flop is
+clocked by ``clk`` at 200 MHz.
+
+The three power states are measured at TT, each with its own testbench run's
+activity:
+
+* Full load (``test=workload``). All four bands enabled and valid, symbols in
+  every cycle.
+* Two-band load (``test=two_band``). Bands 2 and 3 disabled, so their capture
+  gates stay closed and their multiplier operands are held.
+* Idle (``test=idle``). All valids low and the loop frozen, with AXI reads
+  continuing.
+
+The limits are idle standard-cell power at most 15% of full load, two-band load
+at most 75% of full load, and at least 90% of flops behind clock gates.
+
+Timing
+------
+
+==========================  ====================================================
+item                        target
+==========================  ====================================================
+core clock                  941 ps at SS, 0.63 V, 100 C, with 5% OCV
+register clock              1,882 ps, divided synchronously from ``clk``
+uncertainty                 28 ps setup, 8 ps hold
+band sample inputs          330 ps input delay
+symbol inputs               470 ps input delay
+rotator code outputs        500 ps output delay
+AXI4-Lite                   850 ps input and output delay, against ``reg_clk``
+``reg_clk_en``              half the core period
+scan                        ``shift`` mode at 200 MHz, half the period at ports
+hold                        met at FF as well
+==========================  ====================================================
+
+Every register on a port path of one clock (the band and symbol capture
+registers, the rotator code outputs and ``reg_clk_en_q``) is balanced against
+that clock's single mean arrival within 30 ps at every corner. The input
+capture gates drive their flops directly, with no buffer below the gate.
+
+The critical paths are the valid pins into the input capture gates, the 8x8
+multipliers, the two stages of the 32-term detector sum, the CORDIC stages of two
+34-bit add-subtract iterations, and the clock gate enables, which include the
+domain reset and reach most flops.
