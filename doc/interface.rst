@@ -65,8 +65,12 @@ other.
   ``rvalid`` rises after that edge. A history read (``HIST_I``) waits for the
   SRAM, which can take several core cycles, and then returns its data. A new
   read is accepted once ``rvalid`` and ``rready`` have met.
-* ``wstrb`` selects the bytes written. A write with no strobe changes nothing
-  and answers OKAY.
+* ``wstrb`` selects the bytes written. A write with no strobe to a writable
+  register changes nothing and answers OKAY. Byte 3 of ``wdata`` holds no
+  register field, so ``wdata[31:24]`` and ``wstrb[3]`` are not read.
+* After a register reset the READY outputs rise one ``reg_clk`` cycle after the
+  synchronized reset is released. A master must wait for READY, as AXI
+  requires.
 
 Responses:
 
@@ -77,7 +81,8 @@ OKAY        a read of any register, a legal write
 SLVERR      a write to a read-only register, a write of an illegal value
             (the register keeps its old value), a ``HIST_I`` read while
             the core is in reset (data zero)
-DECERR      any address not in the map (a read returns zero)
+DECERR      any address not in the map, unaligned ones included (a read
+            returns zero)
 ==========  =============================================================
 
 Registers
@@ -112,8 +117,8 @@ address   name              type  reset    fields
 
 ``band_enable``, ``window_log2`` and ``lane_offset`` are loaded into the core at
 the next window close. Tone words are loaded only by a commit. Writing 1 to
-``TONE_COMMIT`` sets the pending bit, and the bit clears once the core has
-loaded all four tone words at a window close. A core reset also loads them and
+``TONE_COMMIT`` sets the pending bit, and the bit clears within two ``reg_clk``
+cycles after the core has loaded all four tone words at a window close. A core reset also loads them and
 clears the bit. Writing 0 has no effect. ``LOOP_GAIN`` and ``loop_freeze`` act
 in the next core cycle.
 
