@@ -155,3 +155,36 @@ core reset during a transfer                    register transfers complete; a `
                                                 SLVERR and zero data
 ``reg_clk_en`` high in two consecutive cycles   not allowed; the testbench flags it as an error
 ==============================================  ==========================================================
+
+When register effects are seen
+-------------------------------
+
+Cycles are core cycles. *L* is the cycle in which the last counted sample of a
+window is at the pins, as in the specification's pipeline table, and a write
+"lands" at the ``reg_clk`` edge at which it takes effect.
+
+* ``band_enable``, ``window_log2``, ``lane_offset`` and the commit request are
+  read in cycle *L*, so a write that lands at the end of *L* - 1 or earlier
+  applies at that close. A cleared ``band_enable`` bit leaves the window count
+  from the cycle after it lands.
+* ``STATUS[3:0]`` and the close count change at the end of cycle *L*. The core
+  is reset and loads the active configuration (``band_enable`` included) in
+  every cycle while ``STATUS[6]`` is set, so enabled bands are active from the
+  release. The NCOs are zero in the first cycle after a reset and in the first
+  cycle after a commit close.
+* ``PHASE`` of a band changes only at a close at which that band stores.
+  ``SKEW`` registers change together, and a skew update reaches the coder,
+  whenever band 0 and at least one other band store at the same close, even if
+  no value changes. ``BAND_STATUS[16]`` changes only when the band stores, and a
+  core reset clears it.
+* ``kp`` and ``ki`` are read by the first loop filter stage, in cycle *t* + 4
+  for symbols at the pins in cycle *t*. ``loop_freeze`` is read by the
+  integrator in cycle *t* + 5 and by the joint phase in cycle *t* + 6. A valid
+  symbol cycle while the loop is frozen still makes a coder update.
+* ``SKEW_SCALE`` is read by the scale stage between cycles *L* + 16 and
+  *L* + 21. A write that lands in those cycles may apply to this update or the
+  next one.
+* A register read or write gets its response in the ``reg_clk`` cycle after its
+  last handshake. A ``HIST_I`` read gets its response within ten ``reg_clk``
+  cycles. ``JOINT_PHASE`` and ``ROT_CODE`` read the value of the core cycle
+  before the address handshake edge.

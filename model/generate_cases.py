@@ -272,7 +272,7 @@ class Stimulus:
 
 class Op:
     def __init__(self, cycle, kind, address, data=0, strobe=0xF, lag=0, ready_lag=0, wait=0,
-                 response=OKAY, expected=(0, 0, 0, 0)):
+                 response=OKAY, expected=(0, 0, 0, 0), follow=0):
         self.cycle = cycle
         self.kind = kind
         self.address = address
@@ -283,6 +283,7 @@ class Op:
         self.wait = wait
         self.response = response
         self.expected = list(expected)
+        self.follow = follow
 
     def encode(self):
         word = (self.cycle & 0xFFFFFFFF) << 224
@@ -293,6 +294,7 @@ class Op:
         word |= (self.ready_lag & 0xF) << 196
         word |= (self.wait & 0xF) << 192
         word |= (self.response & 3) << 190
+        word |= (self.follow & 1) << 189
         word |= (self.data & 0xFFFFFFFF) << 128
         for i, value in enumerate(self.expected):
             word |= (value & 0xFFFFFFFF) << (96 - 32 * i)
@@ -477,12 +479,16 @@ class Run:
         self.read_free = 1 << 30
         self._simulate()
 
-    def hist_read(self, band, age, ready_lag=0, select=True):
+    def hist_read(self, band, age, ready_lag=0, select=True, at=None):
         """HIST_SELECT write, HIST_I read and HIST_Q read of one result."""
         if select:
             self.write(HIST_SELECT, (band << 8) | age)
         start = max(self.read_free, self.write_free - 2, self.cycle)
+        if at is not None:
+            assert at >= start and at == self.next_reg_edge(at), "%s: history read slot taken" % self.name
+            start = at
         edge = self._wait_edge("read", start, lambda e: self.model.read_settled(HIST_I))
+        assert at is None or edge == at
         assert self.model.hist_select() == (band, age)
         in_reset = self.model.core_reset()
         op = Op(edge, OP_HIST_I, HIST_I, ready_lag=ready_lag, wait=self._flexible("read"))
@@ -500,6 +506,74 @@ class Run:
         self.open_hist_reads.append((op, band, age, self.model.history_version[band]))
         self.read_hist_q()
         return first
+
+    def hist_read_at_close(self, band, age):
+        """History read whose address edge falls in the cycle of a close's SRAM read.
+
+        The core sees the request in the cycle of the close write and serves it one cycle
+        later, in the other phase of the register clock than a read that does not wait.
+        """
+        self.write(HIST_SELECT, (band << 8) | age)
+        earliest = max(self.read_free, self.write_free - 2, self.cycle + 2)
+        for _ in range(3):
+            closes, _ = self._future(earliest - self.cycle + (2 << self.model.window_log2) + 16)
+            close = min(c for c in closes if c + 4 >= earliest)
+            if close % 2 == 0:
+                break
+            # one cycle with every valid low moves the close by one cycle
+            self.advance_to(close - 2)
+            modes = list(self.stimulus.band_mode)
+            self.bands(0, 0, 0, 0)
+            self.advance(1)
+            self.bands(*modes)
+        else:
+            raise RuntimeError("%s: no close in the even phase" % self.name)
+        return self.hist_read(band, age, select=False, at=close + 4)
+
+    def hist_read_pair(self, first, second):
+        """Two HIST_I reads, the second raised right after the first response, in a pause without closes."""
+        self.write(HIST_SELECT, (first[0] << 8) | first[1])
+        start = max(self.read_free, self.write_free - 2, self.cycle)
+        edge = self._wait_edge("read", start, lambda e: self.model.read_settled(HIST_I))
+        # the first response can meet its handshake at edge + 4 at the earliest
+        wait = 8
+        follow = edge + 6
+        last = follow + 2 * wait
+        assert not self._close_near(last, before=last - self.cycle, after=HIST_RESERVE)
+        word = self.model.history_word(*first)
+        self.ops.append(Op(edge, OP_HIST_I, HIST_I, expected=(word[0], word[1], word[0], word[1])))
+        self._simulate()
+
+        # the select changes while the first read is still open
+        self.write(HIST_SELECT, (second[0] << 8) | second[1], at=edge + 2)
+        assert self.ops[-1].cycle == edge + 2
+        word = self.model.history_word(*second)
+        self.ops.append(Op(follow, OP_HIST_I, HIST_I, wait=wait, follow=1,
+                           expected=(word[0], word[1], word[0], word[1])))
+        self.last_hist_i_cycle = last
+        self.read_free = last + HIST_RESERVE
+        self.read_hist_q()
+
+    def hist_read_into_reset(self, band, age):
+        """HIST_I read at the register edge just before the core enters reset, then the core reset.
+
+        The core is in reset from the cycle after the address edge, so the SRAM read is never
+        made and the read ends with SLVERR and zero data.
+        """
+        self.write(HIST_SELECT, (band << 8) | age)
+        self.advance_to(self.last_hist_i_cycle + HIST_RESERVE + 4)
+        edge = self.next_reg_edge(max(self.read_free, self.write_free - 2, self.cycle + 1))
+        self.advance_to(edge - 1)
+        assert self.model.read_settled(HIST_I)
+        self.controls.append((self.cycle, F_RST_N, 0))
+        self.stimulus.apply(F_RST_N, 0)
+        self.advance_to(edge)
+        assert not self.model.core_reset()
+        self.ops.append(Op(edge, OP_HIST_I, HIST_I, response=SLVERR))
+        self.last_hist_i_cycle = edge
+        self.read_free = edge + HIST_RESERVE
+        self._simulate()
+        assert self.model.core_reset()
 
     def read_hist_q(self):
         edge = self._wait_edge("read", max(self.read_free, self.cycle), lambda e: True)
@@ -691,7 +765,7 @@ class Run:
         ops = sorted(self.ops, key=lambda op: op.cycle)
         with open(os.path.join(directory, self.name + "_axi.mem"), "w") as handle:
             handle.write(HEADER + "\n")
-            handle.write("// cycle, kind, strobe, address, lag, ready lag, wait, response, data, expected\n")
+            handle.write("// cycle, kind, strobe, address, lag, ready lag, wait, response, follow, data, expected\n")
             handle.write("%08x%056x\n" % (0xC0DEC0DE, len(ops)))
             for op in ops:
                 handle.write(op.encode() + "\n")
@@ -822,7 +896,9 @@ def run_core_reset(run):
     run.advance(12)
     run.write(CONTROL, 0x10F)
     run.advance(20)
-    run.core_reset(10)
+    run.hist_read_into_reset(1, 2)
+    run.advance(10)
+    run.set(F_RST_N, 1)
     run.advance(4)
     run.read(STATUS)
     run.write(CONTROL, 0x00F)
@@ -930,6 +1006,16 @@ def run_history_wrap(run):
     run.write(CONTROL, 0xF)
     run.closes(6, 0)
     quiet_reads(lambda: [run.hist_read(2, age) for age in (0, 3, 4, 10, 200)])
+
+    # readbacks that wait for a close write, beyond the fill count while the SRAM output holds
+    # a word of the old history, and within it
+    run.hist_read_at_close(2, 10)
+    run.hist_read_at_close(2, 3)
+    run.hist_read_at_close(0, 255)
+
+    # back-to-back readbacks of different words
+    quiet_reads(lambda: [run.hist_read_pair((2, 200), (2, 4)), run.hist_read_pair((1, 3), (1, 250)),
+                         run.hist_read_pair((2, 1), (0, 2))])
     run.finish()
 
 
@@ -1148,7 +1234,12 @@ def run_band_return(run):
 
 
 def run_lanes(run):
-    run.start(lambda r: r.configure(enable=0xF, window_log2=5))
+    # Tone words 2^21 above the pilots add k/8 of a turn to the reference of lane k, a whole turn
+    # between the two taps. Their low bits move the NCO slowly across every sine table entry, and
+    # the offsets of the upper lanes reach bit 23.
+    tones = [(tone_word(m) + (1 << 21) + fraction) & 0xFFFFFF
+             for m, fraction in zip(TONE_CYCLES, (0x155, 0x2A3, -0x155, 0x0D1))]
+    run.start(lambda r: r.configure(enable=0xF, window_log2=5, tones=tones))
     run.pilots(TABLE_NORMAL, shifts=[0, 3, 6, 9])
     run.traffic()
     run.closes(2, 30)
@@ -1159,6 +1250,16 @@ def run_lanes(run):
         run.read(PHASE[offset % 4])
         run.read(SKEW[1 + offset % 3])
         run.hist_read(offset % 4, 0)
+
+    # a tone word without a commit leaves the offsets of the next closes alone
+    run.write(TONE_WORD[2], tones[2] + 0x080000)
+    run.closes(3, 30)
+    run.read(PHASE[2])
+    run.read(SKEW[2])
+    run.write(TONE_COMMIT, 1)
+    run.closes(3, 30)
+    run.read_status_all()
+
     for offset in range(8, 16):
         run.write(LANE_OFFSET, offset)
     run.read(LANE_OFFSET)
@@ -1198,6 +1299,8 @@ def run_axi(run):
     run.write(TONE_WORD[3], 0x12345678, strobe=0x0)
     run.write(HIST_SELECT, 0x00000312, strobe=0x1)
     run.write(HIST_SELECT, 0x00000100, strobe=0x2)
+    run.write(SKEW_SCALE[2], 0x00001200, strobe=0x2)
+    run.write(SKEW_SCALE[3], 0x00000077, strobe=0x1)
     run.read_registers()
     run.symbols(0)
     run.advance(12)

@@ -16,8 +16,10 @@ module cdr_delay_estimator (
 
   // CLOSE SEQUENCE
   // step_q counts the cycles after sums_ready: it reads k in cycle L+6+k for k = 1 to 15 and
-  // rests at zero. Band b enters the CORDIC at step b, leaves it at step 9+b and reaches the
-  // difference register at step 10+b, and the skews load at step 15.
+  // rests at zero. Band b loads the CORDIC input register at the end of step b, its PHASE
+  // register and phase_out at the end of step 9+b, and the difference register at the end of
+  // step 10+b. The skews load at the end of step 15. Closes are at least 16 cycles apart, so
+  // the count is back at zero before the next sums_ready.
   logic       step_clk;
   logic [3:0] step_q;
   logic       stored_clk;

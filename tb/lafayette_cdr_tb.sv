@@ -398,6 +398,7 @@ module lafayette_cdr_tb;
     int          ready_lag;
     int          wait_edges;
     logic [1:0]  response;
+    bit          follow;                 // raised as soon as the channel is free, from its cycle on
     logic [31:0] data;
     logic [31:0] expected [4];
   } op_t;
@@ -412,6 +413,7 @@ module lafayette_cdr_tb;
     op.ready_lag = int'(word[199:196]);
     op.wait_edges = int'(word[195:192]);
     op.response = word[191:190];
+    op.follow = word[189];
     op.data = word[159:128];
     for (int i = 0; i < 4; i++) begin
       op.expected[i] = word[127 - 32 * i -: 32];
@@ -650,7 +652,7 @@ module lafayette_cdr_tb;
 
     if (read_state == IDLE && axi_mem[read_pointer][255:224] != LAST) begin
       op = decode_op(axi_mem[read_pointer]);
-      if (cycle == op.cycle - 1) begin
+      if (cycle == op.cycle - 1 || (op.follow && cycle > op.cycle - 1)) begin
         read_op = op;
         read_state = ADDRESS;
         s_axi_arvalid = 1'b1;
