@@ -26,7 +26,7 @@ item                          name
 top module and sign-off level ``lafayette_cdr``, hardened flat
 clocks (SDC)                  ``clk`` (core), ``reg_clk`` (register clock)
 modes                         ``func``, ``shift``
-sizing parameter              ``PILOT_SAMPLES``, taps per band, 1 to 4
+sizing parameter              ``PILOT_SAMPLES``, taps per band, 1 to 4, set to 1
 ============================  ==============================================
 
 We harden one level. The only traffic between units at full rate is inside the
@@ -111,8 +111,8 @@ Pilot correlator
 Each band has ``PILOT_SAMPLES`` taps. With the tap step
 ``step = floor(16 / PILOT_SAMPLES)``, tap *s* reads lane
 ``lane_offset + s * step`` of its band. The largest legal ``lane_offset`` is
-``15 - (PILOT_SAMPLES - 1) * step`` (7 at two taps), so the last tap never reads
-past lane 15. Band *b*, lane *k* is ``band_sample[128*b + 8*k +: 8]``.
+``15 - (PILOT_SAMPLES - 1) * step`` (15 at one tap, 7 at two), so the last tap
+never reads past lane 15. Band *b*, lane *k* is ``band_sample[128*b + 8*k +: 8]``.
 
 Each band has a 24-bit NCO phase accumulator that advances by
 ``16 * tone_word`` in every core cycle, whatever the band's enable or valid.
@@ -359,3 +359,86 @@ The critical paths are the valid pins into the input capture gates, the 8x8
 multipliers, the two stages of the 32-term detector sum, the CORDIC stages of two
 34-bit add-subtract iterations, and the clock gate enables, which include the
 domain reset and reach most flops.
+
+Size
+----
+
+``PILOT_SAMPLES`` sets the size, because it sets the number of multipliers,
+tables and lane multiplexers. Trial synthesis and placement of the full design
+gave these counts (flow variants ``ps1`` and ``base``, synthesis at the SS
+corner, placement with timing repair):
+
+==============  ================  ==============  ====================
+taps per band   synthesized cells  flops           placed cells
+==============  ================  ==============  ====================
+1               48,702            3,541           about 52,400
+2               54,875            3,905           about 60,800
+==============  ================  ==============  ====================
+
+Placed cells exclude the 2,400 tap cells. One tap per band comes nearest the
+planned 49,000 placed cells, so ``PILOT_SAMPLES`` is 1. Each window then carries
+half the pilot samples of the two-tap plan, which the requirements accept.
+
+Floorplan
+---------
+
+The core is sized at 56% utilization with a height to width ratio of 1.25,
+from the area after the scan swap, with tap cells and the four SRAMs included.
+At one tap per band (synthesis of the ``ps1`` variant):
+
+==========================  ===========
+item                        area (um2)
+==========================  ===========
+standard cells              5,946.7
+scan swap, 3,541 flops      258.1
+tap cells, estimated        70.6
+four SRAMs                  2,809.0
+core at 56%                 16,243.3
+==========================  ===========
+
+The core is therefore 113.9 um wide and 142.6 um tall, inside a die of
+118.3 x 146.9 um with a 2.16 um margin.
+
+.. code-block:: text
+
+                      north: sym_soft, sym_decision, sym_valid
+       +---------------------------------------------------------+
+       |  symbol capture, MM detector, loop filter, joint phase   |
+     w +------------------------+--------------+-----------------+ east:
+     e |  band 3 correlator     |              |  rotator coder  | rot_code,
+     s +------------------------+  history and |-----------------+ rot_valid
+     t |  band 2 correlator     |  delay       |  SRAM 2  SRAM 3 |
+       +------------------------+  estimator   |                 |
+       |  band 1 correlator     |  (CORDIC)    |  SRAM 0  SRAM 1 |
+       +------------------------+--------------+                 |
+       |  band 0 correlator     |  register file                 |
+       +---------------------------------------------------------+
+            south: s_axi_*, clk, reg_clk_en, resets, scan
+
+* The band pins take the lower 78% of the west edge in band order, band 0 at the
+  south, on M4. The symbol pins spread over the whole north edge on M5, each
+  soft value beside its decision. The rotator codes leave the east edge above
+  the SRAM block on M4. The register port, clock, resets and scan are on the
+  south edge, with ``clk`` in the middle.
+* The four SRAMs stand as a 2x2 block in the south-east corner in R0, flush
+  with the core's east and south edges, bands 0 and 2 in the west column. Their
+  pins are on their west edges, so a 10.8 um channel between the columns gives
+  the east column's pins room for hold buffers. Soft blockages keep placed logic
+  out of the channel and out of a 3.24 um strip along the west column's pins.
+* The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7,
+  M8 and M9 straps at 21.6 um. The M9 shapes are the block's supply pins. M5
+  straps at 2.7 um cross the SRAMs' M4 rails in a macro grid. Signals use M2 to
+  M7.
+* The clock tree is built with M5 wire estimates. The SRAM clock pins are sinks
+  of the ``clk`` tree below each history's clock gate.
+
+Scan
+----
+
+Full scan has eight chains balanced in length, 443 flops or fewer each, and
+stitched in placement order after global placement. Flops are swapped to
+``SDFHx1_ASAP7_75t_R`` after the floorplan by an odb script, because
+``scan_replace`` does not work on ASAP7. The scan flop has only an inverted
+output, which the swap accounts for. No chain ends on a synchronizer's first
+stage. ``scan_en`` is free in the flow's constraints, so shift paths get hold
+repair, and held at 1 by case analysis in the ``shift`` mode's constraints.

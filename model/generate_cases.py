@@ -54,6 +54,7 @@ OP_READ_ABANDON = 6
 
 HIST_WINDOW = 16         # core cycles in which a history readback may be served
 HIST_RESERVE = 20        # core cycles kept free on the read channel after a HIST_I read
+PILOT_SAMPLES = 1        # taps per band, as the RTL default
 
 # PILOT TABLES
 
@@ -306,7 +307,7 @@ class Run:
 
     def __init__(self, name, seed):
         self.name = name
-        self.model = cdr.CdrModel(pilot_samples=2)
+        self.model = cdr.CdrModel(pilot_samples=PILOT_SAMPLES)
         self.stimulus = Stimulus()
         self.cycle = 0
         self.controls = []
@@ -959,7 +960,10 @@ def run_reg_reset(run):
 
 
 def run_history_wrap(run):
-    run.start(lambda r: r.configure(enable=0xF, window_log2=4, scales=(0x1000, 0x2000, 0x0C00)))
+    # A lane offset keeps the references off the quarter turns that the NCOs step through, so that
+    # the stored words differ and a readback can tell them apart.
+    run.start(lambda r: r.configure(enable=0xF, window_log2=4, lane_offset=5,
+                                    scales=(0x1000, 0x2000, 0x0C00)))
     run.pilots(TABLE_NORMAL, shifts=[0, 1, 2, 3])
     run.traffic()
 
@@ -1094,7 +1098,11 @@ def run_valid_gaps(run):
 
 
 def run_saturation(run, windows=258):
-    run.start(lambda r: r.configure(enable=0xF, window_log2=9, scales=(0x1000, 0x1000, 0x1000)))
+    # One tap gives at most 16,256 per sample, so only the longest window can reach the clamp.
+    # Lane 7 sets band 2's reference 1/64 turn off the quarter turns that its NCO steps through,
+    # so that I clamps while Q stays just inside, and the CORDIC magnitude passes 2^32.
+    run.start(lambda r: r.configure(enable=0xF, window_log2=10, lane_offset=7,
+                                    scales=(0x1000, 0x1000, 0x1000)))
     run.pilots(TABLE_LARGE)
     run.set(F_TABLE + 2, table_index(TABLE_FULL_SCALE, 2))
     # align the pilot with an NCO that starts from zero, so that I clamps in every window
@@ -1113,8 +1121,8 @@ def run_saturation(run, windows=258):
     for b in (0, 1, 3):
         assert run.model.fill[b] == 256 and not run.model.stored_saturated[b], "large pilot saturated"
     assert -(1 << 31) in (run.model.sum_i[2], run.model.sum_q[2]) and run.model.stored_saturated[2]
-    run.notes.append("CORDIC peak magnitude %d (2^31 = %d)" % (run.model.peak_cordic, 1 << 31))
-    assert run.model.peak_cordic >= 3 << 30, "pilots too small to use the CORDIC guard bits"
+    run.notes.append("CORDIC peak magnitude %d (2^32 = %d)" % (run.model.peak_cordic, 1 << 32))
+    assert run.model.peak_cordic >= 1 << 32, "pilots too small to use both CORDIC guard bits"
 
     # band 2 back to a normal pilot clears its flag
     run.set(F_TABLE + 2, table_index(TABLE_NORMAL, 2))
@@ -1190,7 +1198,8 @@ def run_code_wrap(run):
 
 
 def run_band_return(run):
-    run.start(lambda r: r.configure(enable=0xF, window_log2=6, scales=(0x1000, 0x1800, 0x0A00)))
+    # 128 cycles of one tap give each window the pilot samples that the skew check below needs
+    run.start(lambda r: r.configure(enable=0xF, window_log2=7, scales=(0x1000, 0x1800, 0x0A00)))
     run.pilots(TABLE_NORMAL, shifts=[0, 3, 6, 9])
     run.traffic()
     run.closes(4, 30)
@@ -1234,16 +1243,19 @@ def run_band_return(run):
 
 
 def run_lanes(run):
-    # Tone words 2^21 above the pilots add k/8 of a turn to the reference of lane k, a whole turn
-    # between the two taps. Their low bits move the NCO slowly across every sine table entry, and
-    # the offsets of the upper lanes reach bit 23.
+    # Tone words 2^21 above the pilots turn the reference of lane k by k/8 of a turn, so the
+    # offsets of lanes 4 and up reach bit 23. Their low bits move the NCO slowly across every sine
+    # table entry and make the 2^15 rounding of lane * tone carry for some lanes.
     tones = [(tone_word(m) + (1 << 21) + fraction) & 0xFFFFFF
              for m, fraction in zip(TONE_CYCLES, (0x155, 0x2A3, -0x155, 0x0D1))]
     run.start(lambda r: r.configure(enable=0xF, window_log2=5, tones=tones))
     run.pilots(TABLE_NORMAL, shifts=[0, 3, 6, 9])
     run.traffic()
     run.closes(2, 30)
-    for offset in range(1, 8):
+    run.read_status_all()
+
+    # every lane in turn
+    for offset in range(1, 16):
         run.write(LANE_OFFSET, offset)
         run.read(LANE_OFFSET)
         run.closes(3, 30)
@@ -1260,9 +1272,7 @@ def run_lanes(run):
     run.closes(3, 30)
     run.read_status_all()
 
-    for offset in range(8, 16):
-        run.write(LANE_OFFSET, offset)
-    run.read(LANE_OFFSET)
+    # bits above the field are dropped, and illegal window lengths are refused
     run.write(LANE_OFFSET, 0x15)
     run.read(LANE_OFFSET)
     for value in list(range(0, 4)) + list(range(11, 16)):

@@ -159,7 +159,7 @@ class CdrModel:
     cycle.
     """
 
-    def __init__(self, pilot_samples=2):
+    def __init__(self, pilot_samples=1):
         assert 1 <= pilot_samples <= 4
         self.pilot_samples = pilot_samples
         self.tap_step = 16 // pilot_samples

@@ -1,6 +1,6 @@
 // Timing recovery and inter-band skew estimator of one receiver lane.
 module lafayette_cdr #(
-  parameter int PILOT_SAMPLES = 2
+  parameter int PILOT_SAMPLES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
