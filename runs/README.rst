@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 28 ps of setup uncertainty, ideal
+clocks before the tree and placement parasitics. Cells are placed standard
+cells without the tap cells. Area is the standard-cell area.
+
+=====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
+run                    variant     stage           WNS (ps)   TNS (ps)     hold (ps) overflow  DRC     area (um2)   cells
+=====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
+two taps, speed map    ``base``    placement       -173.6     n/a          1.5       n/a       n/a     7,505        60,775
+one tap, speed map     ``ps1``     placement       -89.2      -15,172      -0.6      n/a       n/a     6,597        52,443
+one tap, delay map     ``ps1abc``  placement       +25.3      0            -1.2      n/a       n/a     6,349        54,054
+=====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
+
+Overflow and DRC are counted from global routing on, so placement rows have
+none. Hold before the tree is not meaningful and is repaired after it.
+
+Records:
+
+* Trial synthesis and the choice of ``PILOT_SAMPLES`` (``sizing.rst``)
+* The ABC mapping script and placed timing (``placement_timing.rst``)
