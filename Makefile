@@ -1,0 +1,34 @@
+# Lafayette-CDR build and sign-off
+
+SHELL := /bin/bash
+CONFIG := signoff/lafayette_cdr.toml
+PYTHON ?= python3
+
+.PHONY: all test bench mutants early cases check-floorplan signoff clean
+
+all: place
+
+# VERIFICATION
+cases:
+	$(PYTHON) model/generate_cases.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
+
+# CONTINUOUS INTEGRATION
+test: mutants ci-place early check-floorplan test-check-floorplan test-check-place
+
+early: ci-place
+	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff_early
+
+include flow/flow.mk
+
+# SIGN-OFF
+signoff: final
+	signoff run $(CONFIG) --out build/signoff_full
+
+clean:
+	rm -rf build/flow build/signoff_*

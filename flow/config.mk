@@ -1,0 +1,76 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+export DESIGN_NAME = lafayette_cdr
+export DESIGN_NICKNAME = lafayette_cdr
+export PLATFORM = asap7
+
+# Placement, resizing and routing results follow the thread count, so it is fixed.
+export NUM_CORES = 4
+
+# SYNTHESIS
+DESIGN_JSON ?= design.json
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/$(DESIGN_JSON) 2>/dev/null))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = $(if $(PILOT_SAMPLES),PILOT_SAMPLES $(PILOT_SAMPLES))
+
+# The platform maps for its fast corner unless told otherwise. The stock adder map and the
+# first ABC pass leave the 8x8 multipliers too slow for 941 ps, so both are left out.
+# ABC_AREA selects the script that maps with map -B 0.9, for delay with area recovery. The
+# other script turned the CORDIC's carry trees into near-ripple chains (-89 ps at placement).
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 0
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CONSTRAINTS
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lafayette_cdr_func.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# The flow leaves scan_en free, so that shift paths get hold repair.
+export SCAN_ENABLE_FREE = 1
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# FLOORPLAN
+export TARGET_UTILIZATION = 0.56
+export TARGET_ASPECT = 1.25
+export CORE_MARGIN_UM = 2.16
+export SCAN_FLOP_CELL = SDFHx1_ASAP7_75t_R
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export SRAM_CHANNEL_UM = 10.8
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# ROUTING AND REPORTS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
