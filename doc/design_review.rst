@@ -71,14 +71,16 @@ First review
      - serious
      - The SRAMs are clocked by ``clk`` through the history gate and sit on
        the core flop tree; a readback takes a cycle with no close access.
-     - ``test=history_wrap``; flow run for the clock tree
+     - ``test=history_wrap``; the clock tree half is a miss until the first
+       clock tree is built
    * - R8
      - Idle with bands enabled: the sine tables and tap adders switch every
        cycle, about 11% of full load, and idle comes to 16 to 17%.
      - serious
      - Only the phase accumulators run free; the table address is registered
        in the valid-gated capture group.
-     - power runs of ``test=workload`` and ``test=idle``
+     - power of the ``test=workload`` and ``test=idle`` activity; a miss until
+       the routed design is measured (the bench runs exist and pass)
    * - R9
      - West capture at 260 ps, north at 320 ps, east outputs at 250 ps: each
        edge is balanced on its own, but against the clock's single mean the
@@ -87,13 +89,14 @@ First review
      - Every port register of a clock is balanced against one mean within
        30 ps; ``reg_clk_en`` is captured in a port register; capture gates
        drive their flops directly.
-     - flow run: sign-off clock check after the first clock tree
+     - sign-off's clock check after the first clock tree; a miss until then
+       (``reg_clk_en_q`` and the capture gates are in the RTL)
    * - R10
      - The core sized before the scan swap starts placement at 58.3%.
      - minor
      - The core is sized from the area after the scan swap, with taps and
        macros.
-     - flow run: floorplan check in CI
+     - ``check_floorplan`` in CI (55.96% at sizing, 56.14% placed)
    * - R11
      - Symbol 31 of one cycle and symbol 0 of the next are about 21 symbols
        apart, and their term is noise.
