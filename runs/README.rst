@@ -14,6 +14,10 @@ one tap, speed map     ``ps1``     placement       -89.2      -15,172      -0.6 
 one tap, delay map     ``ps1abc``  placement       +25.3      0            -1.2      n/a       n/a     6,349        54,054
 =====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
 
+The CI test from a clean clone of commit ``a16303c`` placed the same database
+(variant ``base`` there, WNS +24.1 ps at global placement, 56,466 cells with
+taps) and passed every step in 23.5 minutes.
+
 Overflow and DRC are counted from global routing on, so placement rows have
 none. Hold before the tree is not meaningful and is repaired after it.
 
