@@ -12,6 +12,8 @@ run                    variant     stage           WNS (ps)   TNS (ps)     hold 
 two taps, speed map    ``base``    placement       -173.6     n/a          1.5       n/a       n/a     7,505        60,775
 one tap, speed map     ``ps1``     placement       -89.2      -15,172      -0.6      n/a       n/a     6,597        52,443
 one tap, delay map     ``ps1abc``  placement       +25.3      0            -1.2      n/a       n/a     6,349        54,054
+one tap, stock tree    ``route1``  tree, repair    -596.8     -95,906      -836.9    n/a       n/a     6,592        54,767
+one tap, stock tree    ``route1``  global route    n/a        n/a          n/a       0         n/a     n/a          n/a
 =====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
 
 The CI test from a clean clone of commit ``a16303c`` placed the same database
@@ -25,3 +27,4 @@ Records:
 
 * Trial synthesis and the choice of ``PILOT_SAMPLES`` (``sizing.rst``)
 * The ABC mapping script and placed timing (``placement_timing.rst``)
+* Trial clock tree and global route (``clock_tree_trial.rst``)
