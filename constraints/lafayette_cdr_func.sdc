@@ -1,7 +1,8 @@
 # CLOCKS
 create_clock -name clk -period 941 [get_ports clk]
 
-# reg_clk is clk through the register clock gate, which opens in every second core cycle, so it has one pulse in two core periods.
+# reg_clk is clk through the register clock gate, which opens in every second core cycle, so it
+# has one pulse in two core periods.
 create_generated_clock -name reg_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_reg_clock_gate.u_icg/GCLK]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -12,9 +13,17 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan muxes and clock gate test enables are off in functional mode. The flow sets SCAN_ENABLE_FREE to leave scan_en free, so that shift paths get hold repair.
+# The flow sets SCAN_ENABLE_FREE to leave scan_en free, so that shift paths get hold repair.
 if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
+  # Scan muxes and clock gate test enables are off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en is constant in functional mode and changes only between shift and capture at the
+  # 5 ns shift period, which the shift mode times. The flow gives it five core periods for
+  # setup, so that repair does not buffer its tree for 941 ps, and keeps its hold check at the
+  # launch edge.
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # DERATES
@@ -59,7 +68,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # asynchronous resets
 set_input_delay {*}$outside -max $half_period [get_ports {rst_n reg_rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n reg_rst_n}]
-# rst_n and reg_rst_n are asynchronous and each enters a two-stage synchronizer of its own domain. The wire to the first stage is bounded to half a period beyond the pin budget, so that a reset edge reaches its synchronizer within one cycle.
+# rst_n and reg_rst_n are asynchronous and each enters a two-stage synchronizer of its own
+# domain. The wire to the first stage is bounded to half a period beyond the pin budget, so
+# that a reset edge reaches its synchronizer within one cycle.
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_n reg_rst_n}]
 # A synchronizer takes the reset at any arrival, so the reset pins have no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -51,7 +51,9 @@ set_output_delay {*}$outside -min 0 [get_ports rot_*]
 # asynchronous resets
 set_input_delay {*}$outside -max $half_period [get_ports {rst_n reg_rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n reg_rst_n}]
-# rst_n and reg_rst_n are asynchronous and each enters a two-stage synchronizer of its own domain. The wire to the first stage is bounded to half a period beyond the pin budget, so that a reset edge reaches its synchronizer within one cycle.
+# rst_n and reg_rst_n are asynchronous and each enters a two-stage synchronizer of its own
+# domain. The wire to the first stage is bounded to half a period beyond the pin budget, so
+# that a reset edge reaches its synchronizer within one cycle.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n reg_rst_n}]
 # A synchronizer takes the reset at any arrival, so the reset pins have no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

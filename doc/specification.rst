@@ -355,6 +355,19 @@ registers, the rotator code outputs and ``reg_clk_en_q``) is balanced against
 that clock's single mean arrival within 30 ps at every corner. The input
 capture gates drive their flops directly, with no buffer below the gate.
 
+Timing exceptions are few, and each has its reason beside it in the constraints:
+
+* ``rst_n`` and ``reg_rst_n`` are asynchronous and enter two-stage
+  synchronizers. Each has a maximum delay of one period to the first stage and
+  no hold check.
+* ``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``.
+* The flow's view of ``func`` leaves ``scan_en`` free, so that the scan paths
+  get hold repair, and gives it a five-period multicycle for setup. This is
+  safe because ``scan_en`` is constant in functional operation and changes only
+  between shift and capture, where the ``shift`` mode times it at 5 ns against
+  clocks of the same period. Sign-off reads the ``func`` constraints without
+  this exception.
+
 The critical paths are the valid pins into the input capture gates, the 8x8
 multipliers, the two stages of the 32-term detector sum, the CORDIC stages of two
 34-bit add-subtract iterations, and the clock gate enables, which include the
@@ -430,7 +443,10 @@ The core is therefore 113.9 um wide and 142.6 um tall, inside a die of
   straps at 2.7 um cross the SRAMs' M4 rails in a macro grid. Signals use M2 to
   M7.
 * The clock tree is built with M5 wire estimates. The SRAM clock pins are sinks
-  of the ``clk`` tree below each history's clock gate.
+  of the ``clk`` tree below each history's clock gate. Each SRAM is clocked
+  about 60 ps ahead of the flops, because its read data reaches the running-sum
+  adders after 240 ps of clock-to-output at SS, while its own inputs come from
+  flops with slack to spare.
 
 Scan
 ----
