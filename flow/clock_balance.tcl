@@ -1,7 +1,13 @@
 # GATED BRANCHES
-# The tree builder clocks each gate's input at the latency of the flops, so the flops behind a
-# gate come late by the gate and its own subtree. Each gate is moved up its branch to the
-# tree net whose arrival brings its flops nearest the mean of the ungated flops.
+# The tree builder balances each gate's input against the flops, so the flops behind a gate
+# come late by the gate and its own subtree. Behind the register clock gate, whose subtree
+# holds gates of its own, that reaches several hundred ps. Each gate is therefore moved up its
+# branch of tree buffers to the net whose arrival brings its flops nearest the mean of the
+# flops on the free tree. Outer gates move first, judged by every flop below them, and the
+# gates inside them follow.
+# The SRAMs are clocked ahead of the flops by SRAM_CLOCK_ADVANCE_PS, because their read data
+# feeds the running-sum adders with 240 ps of clock-to-output at the slow corner. Their input
+# paths start at flops and have the slack to spare.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -15,20 +21,22 @@ proc clock_driver {net} {
   return ""
 }
 
-# Returns the clock gate above a flop, or root for a flop on the free tree.
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# Returns the clock gates above a clock pin, the nearest first.
+proc clock_gates_of {pin} {
+  set gates {}
+  set net [$pin getNet]
   while {[set driver [clock_driver $net]] ne ""} {
     set master_name [[$driver getMaster] getName]
     if {[string match ICG* $master_name]} {
-      return $driver
+      lappend gates $driver
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
     }
-    if {![string match BUF* $master_name]} {
-      return root
-    }
-    set net [[$driver findITerm A] getNet]
   }
-  return root
+  return $gates
 }
 
 proc pin_arrival {iterm} {
@@ -36,42 +44,56 @@ proc pin_arrival {iterm} {
   return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
-proc output_arrival {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [pin_arrival $iterm]
-    }
-  }
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-for {set pass 0} {$pass < 2} {incr pass} {
+# Moves each gate of a level to the buffered net up its branch whose arrival is nearest the
+# one wanted. The clock port's own net is never taken, since its wire has no buffer.
+proc balance_level {level} {
   estimate_parasitics -placement
+  set free {}
   set groups [dict create]
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-    dict lappend groups [clock_gate_of $inst] [pin_arrival [$inst findITerm CLK]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master_name]} {
+      set pin [$inst findITerm CLK]
+      set arrival [pin_arrival $pin]
+    } elseif {$master_name eq "fakeram_256x64"} {
+      set pin [$inst findITerm clk]
+      set arrival [expr {[pin_arrival $pin] + $::env(SRAM_CLOCK_ADVANCE_PS)}]
+    } else {
+      continue
+    }
+    set gates [clock_gates_of $pin]
+    if {![llength $gates]} {
+      lappend free $arrival
+    } elseif {[llength $gates] > $level} {
+      dict lappend groups [lindex $gates end-$level] $arrival
+    }
   }
-  set free [dict get $groups root]
-  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+  set target [mean $free]
 
   set moved 0
   dict for {gate arrivals} $groups {
-    if {$gate eq "root"} continue
-    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
+    set late [expr {[mean $arrivals] - $target}]
     if {$late < 10.0} continue
-    set wanted [expr {[pin_arrival [$gate findITerm CLK]] - $late}]
-
-    # Nets up the gate's branch of buffers, each with the arrival at its driver. A gate stays
-    # below any gate above it.
     set clock_pin [$gate findITerm CLK]
+    set wanted [expr {[pin_arrival $clock_pin] - $late}]
     set best [$clock_pin getNet]
     set best_error $late
     set net $best
     while {[set driver [clock_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
       set net [[$driver findITerm A] getNet]
       set upper [clock_driver $net]
-      set arrival [expr {$upper eq "" ? 0.0 : [output_arrival $upper]}]
-      set error [expr {abs($arrival - $wanted)}]
+      if {$upper eq ""} break
+      set output ""
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      set error [expr {abs([pin_arrival $output] - $wanted)}]
       if {$error < $best_error} {
         set best $net
         set best_error $error
@@ -83,18 +105,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
       incr moved
     }
   }
-  puts "Clock balance pass $pass: free flops at [format %.1f $target] ps, $moved gates moved"
+  puts "Clock balance, gate level $level: free flops at [format %.1f $target] ps, $moved gates moved"
 }
+
+balance_level 0
+balance_level 1
 
 # Buffers left without loads are removed, from the leaves up.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match *buf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(clkbuf|delaybuf)} [$inst getName]]} continue
     set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
-    if {$output ne "NULL" && [llength [$output getBTerms]]} continue
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
     odb::dbInst_destroy $inst
     if {$output ne "NULL"} {
       odb::dbNet_destroy $output

@@ -16,13 +16,14 @@ export VERILOG_TOP_PARAMS = $(if $(PILOT_SAMPLES),PILOT_SAMPLES $(PILOT_SAMPLES)
 
 # The platform maps for its fast corner unless told otherwise. The stock adder map and the
 # first ABC pass leave the 8x8 multipliers too slow for 941 ps, so both are left out.
-# ABC_AREA selects the script that maps with map -B 0.9, for delay with area recovery. The
-# other script turned the CORDIC's carry trees into near-ripple chains (-89 ps at placement).
+# The default ABC script is kept. The delay script (ABC_AREA = 1) met placement with 25 ps to
+# spare, but took 5,000 more cells and left the SLVT share at 23.7% before the tree, against a
+# limit of 25%. The default script misses by about 11 ps after placement repair, at 11.4% SLVT.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -51,9 +52,11 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export SRAM_CHANNEL_UM = 10.8
-export MACRO_ROWS_HALO_X = 1.08
+export SRAM_HALO_UM = 1.08
+export MACRO_ROWS_HALO_X = $(SRAM_HALO_UM)
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/rc.tcl
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
@@ -67,10 +70,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_ADVANCE_PS = 60
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
 # ROUTING AND REPORTS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl

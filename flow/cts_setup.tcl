@@ -1,14 +1,31 @@
-# CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is built with M5's figure, which
-# is near 19.
-set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# SRAM CLOCK GATES
+# Each history gate clocks only its SRAM, whose clock pin faces the channel for the east
+# column, while the placer keeps logic out of the channel. The gate is moved beside the pin,
+# so that its weak output drives a short wire and the tree reaches it there. The tree step
+# legalizes it.
+set halo [expr {round($::env(SRAM_HALO_UM) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {[llength [$net getITerms]] != 2} continue
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    lassign [$pin getAvgXY] found x y
+    $gate setLocation [expr {$x - $halo - [[$gate getMaster] getWidth]}] $y
+    $gate setPlacementStatus PLACED
+  }
+}
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAM clock pins on a macro tree of their own, clocked well
 # ahead of the flops. They are taken off the tree here and joined below their history gate
 # once it is built.
 set ::sram_clock_nets [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set pin [$inst findITerm clk]
   dict set ::sram_clock_nets [$inst getName] [[$pin getNet] getName]
