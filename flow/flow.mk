@@ -4,40 +4,104 @@ FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/lafayette_cdr/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/lafayette_cdr/$(FLOW_VARIANT)
 
-# The platform sets DONT_USE_CELLS after the design configuration, so the list goes on the command line. DFFHQx4 has no scan twin.
+# The platform sets DONT_USE_CELLS after the design configuration, so the list goes on the
+# command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=4 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-inputs synth floorplan place cts route final gds ci-place check-floorplan test-check-floorplan flow-clean
+.PHONY: flow-inputs synth floorplan place cts grt route eco final gds ci-place check-floorplan test-check-floorplan flow-clean
 
-# STAGES
+# STAGE INPUTS
+# Each stage depends on a digest of its own settings and scripts, which is rewritten only when
+# its content changes. A stage is therefore redone for a change of content, never of date, and
+# the stock flow's own date checks are bypassed by calling its do- steps.
+STAMPS = $(FLOW_RESULTS)/stamps
+RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(or $(DESIGN_JSON),design.json) 2>/dev/null)
+FUNC_SDC = constraints/lafayette_cdr_func.sdc
+ROUTE_CORES = 8
+
+SYNTH_INPUTS = $(or $(DESIGN_JSON),design.json) $(RTL_FILES) $(FUNC_SDC)
+FLOORPLAN_INPUTS = flow/core_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/rc.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_INPUTS = flow/cts_setup.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/hold_repair.tcl
+GRT_INPUTS = flow/grt_setup.tcl
+ROUTE_INPUTS =
+ECO_INPUTS = flow/eco.tcl
+FINAL_INPUTS = flow/final_setup.tcl
+
+define stage-digest
+$(STAMPS)/$(1).digest: FORCE
+	@$(PYTHON) scripts/stage_digest.py --out $$@ --config flow/config.mk --sections $(2) \
+		--files $(3) --text '$(FLOW_DONT_USE) $(PILOT_SAMPLES) $(4)'
+endef
+
+$(eval $(call stage-digest,synth,SYNTHESIS CONSTRAINTS,$(SYNTH_INPUTS)))
+$(eval $(call stage-digest,floorplan,FLOORPLAN,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage-digest,place,PLACEMENT,$(PLACE_INPUTS)))
+$(eval $(call stage-digest,cts,CLOCK TREE,$(CTS_INPUTS) $(FUNC_SDC)))
+$(eval $(call stage-digest,grt,ROUTING AND REPORTS,$(GRT_INPUTS)))
+$(eval $(call stage-digest,route,ROUTING AND REPORTS,$(ROUTE_INPUTS),$(ROUTE_CORES)))
+$(eval $(call stage-digest,eco,ROUTING AND REPORTS,$(ECO_INPUTS) $(FUNC_SDC)))
+$(eval $(call stage-digest,final,ROUTING AND REPORTS,$(FINAL_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
+
 flow-inputs:
 	@test -f $(or $(DESIGN_JSON),design.json) || { echo "no $(or $(DESIGN_JSON),design.json): nothing to synthesize"; exit 1; }
 
-synth: flow-inputs
-	$(ORFS) synth
-	cp -p $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
+# STAGES
+synth: flow-inputs $(FLOW_RESULTS)/1_synth.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
-floorplan: synth
-	$(ORFS) floorplan
+$(FLOW_RESULTS)/1_synth.v: $(STAMPS)/synth.digest
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp -p $(FLOW_RESULTS)/1_2_yosys.v $@
 
-place: floorplan
-	$(ORFS) place
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.v $(STAMPS)/floorplan.digest
+	$(ORFS) do-floorplan
 
-cts: place
-	$(ORFS) cts
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.digest
+	$(ORFS) do-place
 
-route: cts
-	$(ORFS) route
+# Hold is repaired in a session of the fast corner alone, and the result stands in for the
+# tree step's database.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.digest
+	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast
+	cp -p $(FLOW_RESULTS)/4_2_hold.odb $@
 
-final: route
-	$(ORFS) finish
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.digest
+	$(ORFS) do-5_1_grt
 
-gds: final
-	$(ORFS) gds
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.digest
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+
+# The ECO stage repairs setup with the slow corner alone and then hold with the fast corner
+# alone, on extracted parasitics, and routes each change.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.digest
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup CORNERS=slow \
+		NUM_CORES=$(ROUTE_CORES) ECO_REPAIR=setup ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_setup.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold CORNERS=fast \
+		NUM_CORES=$(ROUTE_CORES) ECO_REPAIR=hold ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_5_eco_hold.odb
+	cp -p $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp -p $(FLOW_RESULTS)/5_5_eco_hold.odb $@
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.digest
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # CI
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
