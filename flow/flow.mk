@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=4 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-inputs synth floorplan place cts grt route eco final gds ci-place check-floorplan test-check-floorplan flow-clean
+.PHONY: flow-inputs synth floorplan place cts grt route eco final gds handoff ci-place check-floorplan test-check-floorplan flow-clean
 
 # STAGE INPUTS
 # Each stage depends on a digest of its own settings and scripts, which is rewritten only when
@@ -41,11 +41,11 @@ endef
 $(eval $(call stage-digest,synth,SYNTHESIS CONSTRAINTS,$(SYNTH_INPUTS)))
 $(eval $(call stage-digest,floorplan,FLOORPLAN,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage-digest,place,PLACEMENT,$(PLACE_INPUTS)))
-$(eval $(call stage-digest,cts,CLOCK TREE,$(CTS_INPUTS) $(FUNC_SDC)))
-$(eval $(call stage-digest,grt,ROUTING AND REPORTS,$(GRT_INPUTS)))
-$(eval $(call stage-digest,route,ROUTING AND REPORTS,$(ROUTE_INPUTS),$(ROUTE_CORES)))
-$(eval $(call stage-digest,eco,ROUTING AND REPORTS,$(ECO_INPUTS) $(FUNC_SDC)))
-$(eval $(call stage-digest,final,ROUTING AND REPORTS,$(FINAL_INPUTS)))
+$(eval $(call stage-digest,cts,CLOCK_TREE,$(CTS_INPUTS) $(FUNC_SDC)))
+$(eval $(call stage-digest,grt,ROUTING_AND_REPORTS,$(GRT_INPUTS)))
+$(eval $(call stage-digest,route,ROUTING_AND_REPORTS,$(ROUTE_INPUTS),$(ROUTE_CORES)))
+$(eval $(call stage-digest,eco,ROUTING_AND_REPORTS,$(ECO_INPUTS) $(FUNC_SDC)))
+$(eval $(call stage-digest,final,ROUTING_AND_REPORTS,$(FINAL_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
@@ -102,6 +102,18 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.digest
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+# HAND-OFF VIEWS
+# The finish step writes the netlist, SPEF, SDC and DEF. Each corner's timing model is written in
+# a session of its own, because with both corners loaded the fast model takes the slow corner's
+# clock latency up to the register clock gate.
+HANDOFF_VIEWS = $(addprefix $(FLOW_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc \
+	lafayette_cdr.lef lafayette_cdr_slow.lib lafayette_cdr_fast.lib)
+
+handoff: $(FLOW_RESULTS)/6_final.gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	ls -l $(HANDOFF_VIEWS)
 
 # CI
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb

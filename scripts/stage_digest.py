@@ -35,7 +35,8 @@ with open(args.config) as config:
             sections[current].append(line)
 
 lines = []
-for name in [""] + args.sections:
+# A section's name is given with underscores for its spaces.
+for name in [""] + [section.replace("_", " ") for section in args.sections]:
     if name not in sections:
         sys.exit(f"stage_digest: no section \"{name}\" in {args.config}")
     text = "\n".join(sections[name]).encode()
