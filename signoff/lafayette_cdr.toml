@@ -2,10 +2,13 @@ include = "signoff/lafayette_cdr.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/lafayette_cdr/base/1_synth.v"
-odb = "build/flow/results/asap7/lafayette_cdr/base/6_final.odb"
-gds = "build/flow/results/asap7/lafayette_cdr/base/6_final.gds"
+synth = "build/flow/results/asap7/lafayette_cdr/$variant/1_synth.v"
+odb = "build/flow/results/asap7/lafayette_cdr/$variant/6_final.odb"
+gds = "build/flow/results/asap7/lafayette_cdr/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,11 +27,10 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchronizer stages are scan cells that take scan data, and the tester holds both reset pins high"
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "byte 3 of every register holds no field, so its write data and strobe are not read"
 
 [[inserted]]
 hold = { scan_en = 0 }
