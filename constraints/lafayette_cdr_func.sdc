@@ -19,11 +19,12 @@ if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # scan_en is constant in functional mode and changes only between shift and capture at the
-  # 5 ns shift period, which the shift mode times. The flow gives it five core periods for
-  # setup, so that repair does not buffer its tree for 941 ps, and keeps its hold check at the
-  # launch edge.
-  set_multicycle_path -setup 5 -from [get_ports scan_en]
-  set_multicycle_path -hold 4 -from [get_ports scan_en]
+  # 5 ns shift period, which the shift mode times. The flow gives it five periods of the
+  # capturing clock for setup, so that repair does not buffer its tree for 941 ps, and keeps
+  # its hold check at the launch edge. Both counts are in capture cycles (-end), because the
+  # stock hold count is in launch cycles and put the hold check of the reg_clk flops 1.6 ns late.
+  set_multicycle_path -setup -end 5 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 4 -from [get_ports scan_en]
 }
 
 # DERATES
