@@ -1,24 +1,25 @@
-# The ECO runs twice on the routed database: setup with the slow corner alone, then hold with
-# the fast corner alone. With both corners in one session, OpenSTA gives reg_clk the slow
-# corner's latency up to its gate at the fast corner too, so hold would be judged wrongly.
+# Each pass loads one corner alone. With both corners in one session, OpenSTA gives reg_clk
+# the slow corner's latency up to its gate at the fast corner too, so hold would be judged
+# wrongly.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set repair $::env(ECO_REPAIR)
+set corner $::env(CORNERS)
 
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-set spef $::env(OBJECTS_DIR)/eco_$repair.spef
+set spef $::env(OBJECTS_DIR)/eco_${repair}_$corner.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
 
-puts "ECO $repair, before repair"
+puts "ECO $repair at $corner, before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -80,7 +81,7 @@ dict for {name net} $touched {
     incr rewired
   }
 }
-puts "ECO $repair: [dict size $touched] nets touched, $rewired wires removed"
+puts "ECO $repair at $corner: [dict size $touched] nets touched, $rewired wires removed"
 global_route -end_incremental
 
 # ROUTING
@@ -89,11 +90,11 @@ global_route -end_incremental
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 if {[dict size $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${repair}_drc.rpt \
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${repair}_${corner}_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${repair}_antenna.log]} {
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${repair}_${corner}_antenna.log]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${repair}_drc.rpt \
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${repair}_${corner}_drc.rpt \
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   }
 }
@@ -107,7 +108,7 @@ if {![design_is_routed]} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef $spef
-puts "ECO $repair, after repair"
+puts "ECO $repair at $corner, after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

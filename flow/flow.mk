@@ -44,7 +44,7 @@ $(eval $(call stage-digest,place,PLACEMENT,$(PLACE_INPUTS)))
 $(eval $(call stage-digest,cts,CLOCK_TREE,$(CTS_INPUTS) $(FUNC_SDC)))
 $(eval $(call stage-digest,grt,ROUTING_AND_REPORTS,$(GRT_INPUTS)))
 $(eval $(call stage-digest,route,ROUTING_AND_REPORTS,$(ROUTE_INPUTS),$(ROUTE_CORES)))
-$(eval $(call stage-digest,eco,ROUTING_AND_REPORTS,$(ECO_INPUTS) $(FUNC_SDC)))
+$(eval $(call stage-digest,eco,ROUTING_AND_REPORTS,$(ECO_INPUTS) $(FUNC_SDC),$(ECO_PASSES)))
 $(eval $(call stage-digest,final,ROUTING_AND_REPORTS,$(FINAL_INPUTS)))
 
 .PHONY: FORCE
@@ -87,15 +87,22 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.digest
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.digest
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
-# The ECO stage repairs setup with the slow corner alone and then hold with the fast corner
-# alone, on extracted parasitics, and routes each change.
+# The ECO stage runs its passes in turn on the routed database, each with one corner and
+# extracted parasitics, and routes each change. Hold is repaired at the slow corner too,
+# because the fast corner's hold buffers leave some port and skewed paths short there.
+ECO_PASSES = setup:slow hold:fast hold:slow
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.digest
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_setup CORNERS=slow \
-		NUM_CORES=$(ROUTE_CORES) ECO_REPAIR=setup ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_setup.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold CORNERS=fast \
-		NUM_CORES=$(ROUTE_CORES) ECO_REPAIR=hold ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_5_eco_hold.odb
+	@input=5_3_fillcell.odb; \
+	for pass in $(ECO_PASSES); do \
+		repair=$${pass%:*}; corner=$${pass#*:}; output=5_4_eco_$${repair}_$${corner}.odb; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${repair}_$${corner} \
+			CORNERS=$$corner NUM_CORES=$(ROUTE_CORES) ECO_REPAIR=$$repair ECO_INPUT=$$input \
+			ECO_OUTPUT=$$output || exit 1; \
+		input=$$output; \
+	done; \
+	cp -p $(FLOW_RESULTS)/$$input $@
 	cp -p $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_route.sdc
-	cp -p $(FLOW_RESULTS)/5_5_eco_hold.odb $@
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.digest
 	$(ORFS) do-finish
