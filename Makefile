@@ -26,11 +26,25 @@ early: ci-place
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/checks_clock.mk
+include flow/checks_power.mk
 
 # SIGN-OFF
-signoff: gds
-	$(MAKE) --no-print-directory check-startup check-scan-shift check-floorplan CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb
-	signoff run $(CONFIG) --out build/signoff_full
+# The project's own checks all run, and the sign-off run follows, even when one of them fails,
+# so that every figure is reported. The target fails afterwards if anything did.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+OWN_CHECKS = check-startup check-scan-shift check-floorplan check-clock check-cells check-power
+OWN_CHECK_ARGS = SHIFT_ODB=$(FINAL_ODB) CHECK_FLOORPLAN_ODB=$(FINAL_ODB) CHECK_ODB=$(FINAL_ODB)
+SIGNOFF_CORES = 8
+SIGNOFF_ARGS =
+
+signoff: handoff
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS) || failed="$$failed $$check"; \
+	done; \
+	signoff run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_full || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/flow build/signoff_*

@@ -1,0 +1,60 @@
+.PHONY: check-clock test-check-clock check-cells test-check-cells
+
+# CHECK INPUTS
+# CHECK_VARIANT names the log folder, so that a check can read one variant's database and log
+# elsewhere. CHECK_SPEF is optional and is taken by default only beside a final database.
+CHECK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_SPEF ?= $(if $(filter 6_final.odb,$(notdir $(CHECK_ODB))),$(dir $(CHECK_ODB))6_final.spef)
+CHECK_VARIANT ?= $(FLOW_VARIANT)
+
+# CLOCK TREE
+# OpenSTA mixes the latencies of corners loaded together, so each corner has a session of its
+# own. The fast corner runs even when the slow one fails, so that both are reported.
+CLOCK_REPORT = $(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CURDIR)/$(FUNC_SDC)
+
+check-clock:
+	@status=0; \
+	for corner in slow fast; do \
+		$(CLOCK_REPORT) FLOW_VARIANT=$(CHECK_VARIANT) RUN_LOG_NAME_STEM=check_clock_$$corner CORNERS=$$corner \
+			|| status=1; \
+	done; \
+	exit $$status
+
+# The kept case moves the clock pin of the register behind rot_code[0] up to the first buffer
+# below the clk port. The check must refuse it at the slow corner and name the register.
+BAD_CLOCK_CASE = $(CURDIR)/tests/cases/clock_report_bad
+BAD_CLOCK_LOG = $(FLOW_WORK)/logs/asap7/lafayette_cdr/clock_report_bad/check_clock_slow.log
+
+test-check-clock:
+	@rm -f $(BAD_CLOCK_LOG)
+	@if $(CLOCK_REPORT) FLOW_VARIANT=clock_report_bad RUN_LOG_NAME_STEM=check_clock_slow CORNERS=slow \
+		CHECK_CASE=$(BAD_CLOCK_CASE)/early_register.tcl; then \
+		echo "clock_report passed the bad case"; exit 1; \
+	fi
+	@while read -r line; do \
+		grep -qF "FAIL: $$line" $(BAD_CLOCK_LOG) || { echo "clock_report missed: $$line"; exit 1; }; \
+	done < $(BAD_CLOCK_CASE)/expected.txt
+	@echo "clock_report refused the bad case as expected"
+
+# CELL SHARES
+CELL_SHARES = $(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/cell_shares.tcl RUN_LOG_NAME_STEM=check_cells \
+	CORNERS=slow CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CURDIR)/$(FUNC_SDC)
+
+check-cells:
+	$(CELL_SHARES) FLOW_VARIANT=$(CHECK_VARIANT)
+
+# The kept case swaps the RVT XOR, XNOR and majority cells to SLVT and bypasses the four history
+# running-sum gates. The check must refuse both.
+BAD_CELLS_CASE = $(CURDIR)/tests/cases/cell_shares_bad
+BAD_CELLS_LOG = $(FLOW_WORK)/logs/asap7/lafayette_cdr/cell_shares_bad/check_cells.log
+
+test-check-cells:
+	@rm -f $(BAD_CELLS_LOG)
+	@if $(CELL_SHARES) FLOW_VARIANT=cell_shares_bad CHECK_CASE=$(BAD_CELLS_CASE)/swap_and_bypass.tcl; then \
+		echo "cell_shares passed the bad case"; exit 1; \
+	fi
+	@while read -r line; do \
+		grep -qF "FAIL: $$line" $(BAD_CELLS_LOG) || { echo "cell_shares missed: $$line"; exit 1; }; \
+	done < $(BAD_CELLS_CASE)/expected.txt
+	@echo "cell_shares refused the bad case as expected"
