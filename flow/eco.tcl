@@ -13,6 +13,7 @@ source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
+estimate_parasitics -placement
 set spef $::env(OBJECTS_DIR)/eco_${repair}_$corner.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -25,85 +26,45 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Cells on failing paths are swapped to the SLVT cell of the same size, which has the same
+# footprint and pins, so every wire stays as routed (dbInst swapMaster). The resizer is not
+# used here: in a session that did not route, its incremental global routing fails (RSZ-0074),
+# its buffer moves crash (signal 11 in makeBufferedNetGroute and addDirtyNet), and even its
+# threshold swaps left nets without wires. After a fresh global route the detailed router took
+# the whole design again (487,360 violations at 30% of its first pass).
+if {$repair ne "setup"} {
+  error "ECO $repair: only setup is repaired on the routed database"
+}
+set db [ord::get_db]
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 -slack_max 0]
+  if {![llength $paths]} break
+  set round_swaps 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} continue
+      set master_name [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base]} continue
+      if {[regexp {^(SDF|DFF|ICG)} $base]} continue
+      set faster [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$faster eq "NULL"} continue
+      $inst swapMaster $faster
+      incr round_swaps
+    }
+  }
+  incr swapped $round_swaps
+  puts "ECO $repair at $corner, round $round: [llength $paths] failing paths, $round_swaps cells swapped"
+  if {!$round_swaps} break
 }
 
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-remove_fillers
-set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
-repair_timing_helper -$repair
-
-# Unchanged cells are locked while the new and resized ones are legalized, so that only those
-# move and few wires need routing again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Wires of every net on a new, moved or resized cell are removed, so that the router rebuilds
-# them to the new pins.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-set rewired 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-puts "ECO $repair at $corner: [dict size $touched] nets touched, $rewired wires removed"
-global_route -end_incremental
-
-# ROUTING
-# With nothing changed, the router is not run again, since its first passes alone take
-# several minutes at this size.
-set_propagated_clock [all_clocks]
-set_thread_count $::env(NUM_CORES)
-if {[dict size $touched]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${repair}_${corner}_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${repair}_${corner}_antenna.log]} {
-    repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${repair}_${corner}_drc.rpt \
-      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-  }
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 if {![design_is_routed]} {
   error "ECO $repair left unrouted nets"
 }
+puts "ECO $repair at $corner: $swapped cells swapped to SLVT"
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef

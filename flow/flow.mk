@@ -88,9 +88,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.di
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # The ECO stage runs its passes in turn on the routed database, each with one corner and
-# extracted parasitics, and routes each change. Hold is repaired at the slow corner too,
-# because the fast corner's hold buffers leave some port and skewed paths short there.
-ECO_PASSES = setup:slow hold:fast hold:slow
+# extracted parasitics. It swaps threshold voltages only, so no net is routed again, and hold
+# is left to the tree and route stages until a rerouting pass works.
+ECO_PASSES = setup:slow
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.digest
 	@input=5_3_fillcell.odb; \
