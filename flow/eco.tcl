@@ -26,6 +26,9 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
+# This session only chooses the swaps, and eco_apply.tcl makes them on the routed database in
+# a session of its own, because extract_parasitics drops the router's patch wires from the
+# database that it reads (min-area and via enclosure patches, 14,062 M2 min-area markers).
 # Cells on failing paths are swapped to the SLVT cell of the same size, which has the same
 # footprint and pins, so every wire stays as routed (dbInst swapMaster). The resizer is not
 # used here: in a session that did not route, its incremental global routing fails (RSZ-0074),
@@ -37,6 +40,7 @@ if {$repair ne "setup"} {
 }
 set db [ord::get_db]
 set swapped 0
+set swap_file [open $::env(OBJECTS_DIR)/eco_${repair}_$corner.swaps w]
 for {set round 0} {$round < 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 -slack_max 0]
   if {![llength $paths]} break
@@ -53,6 +57,7 @@ for {set round 0} {$round < 20} {incr round} {
       set faster [$db findMaster ${base}_ASAP7_75t_SL]
       if {$faster eq "NULL"} continue
       $inst swapMaster $faster
+      puts $swap_file "[$inst getName] ${base}_ASAP7_75t_SL"
       incr round_swaps
     }
   }
@@ -61,9 +66,7 @@ for {set round 0} {$round < 20} {incr round} {
   if {!$round_swaps} break
 }
 
-if {![design_is_routed]} {
-  error "ECO $repair left unrouted nets"
-}
+close $swap_file
 puts "ECO $repair at $corner: $swapped cells swapped to SLVT"
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -74,4 +77,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -29,7 +29,7 @@ PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS = flow/cts_setup.tcl flow/clock_balance.tcl flow/cts_repair.tcl flow/hold_repair.tcl
 GRT_INPUTS = flow/grt_setup.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_apply.tcl
 FINAL_INPUTS = flow/final_setup.tcl
 
 define stage-digest
@@ -97,8 +97,9 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.dige
 	for pass in $(ECO_PASSES); do \
 		repair=$${pass%:*}; corner=$${pass#*:}; output=5_4_eco_$${repair}_$${corner}.odb; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$${repair}_$${corner} \
-			CORNERS=$$corner NUM_CORES=$(ROUTE_CORES) ECO_REPAIR=$$repair ECO_INPUT=$$input \
-			ECO_OUTPUT=$$output || exit 1; \
+			CORNERS=$$corner NUM_CORES=$(ROUTE_CORES) ECO_REPAIR=$$repair ECO_INPUT=$$input || exit 1; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_4_eco_apply_$${repair}_$${corner} \
+			CORNERS=$$corner ECO_REPAIR=$$repair ECO_INPUT=$$input ECO_OUTPUT=$$output || exit 1; \
 		input=$$output; \
 	done; \
 	cp -p $(FLOW_RESULTS)/$$input $@
