@@ -58,8 +58,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $port_net
   }
-  set previous [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer\[$chain\]"]
+  # Cell and net names take no brackets, because the SPEF reader finds no instance whose own
+  # name holds them (STA-1648 on scan_out_buffer[4]:A), and their nets lose parasitics.
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $previous
 
@@ -100,7 +102,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
   $scan_out connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer\[$chain\]"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
 }
