@@ -22,13 +22,14 @@ check-clock:
 	exit $$status
 
 # The kept case moves the clock pin of the register behind rot_code[0] up to the first buffer
-# below the clk port. The check must refuse it at the slow corner and name the register.
+# below the clk port. The check must refuse it at the slow corner and name the register. The
+# rewired nets have no extracted parasitics, so the case runs on placement estimates.
 BAD_CLOCK_CASE = $(CURDIR)/tests/cases/clock_report_bad
 BAD_CLOCK_LOG = $(FLOW_WORK)/logs/asap7/lafayette_cdr/clock_report_bad/check_clock_slow.log
 
 test-check-clock:
 	@rm -f $(BAD_CLOCK_LOG)
-	@if $(CLOCK_REPORT) FLOW_VARIANT=clock_report_bad RUN_LOG_NAME_STEM=check_clock_slow CORNERS=slow \
+	@if $(CLOCK_REPORT) FLOW_VARIANT=clock_report_bad RUN_LOG_NAME_STEM=check_clock_slow CORNERS=slow CHECK_SPEF= \
 		CHECK_CASE=$(BAD_CLOCK_CASE)/early_register.tcl; then \
 		echo "clock_report passed the bad case"; exit 1; \
 	fi

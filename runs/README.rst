@@ -14,6 +14,9 @@ one tap, speed map     ``ps1``     placement       -89.2      -15,172      -0.6 
 one tap, delay map     ``ps1abc``  placement       +25.3      0            -1.2      n/a       n/a     6,349        54,054
 one tap, stock tree    ``route1``  tree, repair    -596.8     -95,906      -836.9    n/a       n/a     6,592        54,767
 one tap, stock tree    ``route1``  global route    n/a        n/a          n/a       0         n/a     n/a          n/a
+first full pass        ``base``    tree, repairs   -65.0      n/a          +14.9 FF  n/a       n/a     n/a          55,636
+first full pass        ``base``    global route    -70.4      -1,472       n/a       0         n/a     7,034        55,718
+first full pass        ``base``    ECO, extracted  -30.3      -108         -63.7     n/a       2       6,964        55,718
 =====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
 
 The CI test from a clean clone of commit ``a16303c`` placed the same database
@@ -21,10 +24,13 @@ The CI test from a clean clone of commit ``a16303c`` placed the same database
 taps) and passed every step in 23.5 minutes.
 
 Overflow and DRC are counted from global routing on, so placement rows have
-none. Hold before the tree is not meaningful and is repaired after it.
+none. The last ``base`` row is sign-off's (commit ``7b8db3c``): extracted
+parasitics, worst hold over every corner, and the router's markers. Hold
+before the tree is not meaningful and is repaired after it.
 
 Records:
 
 * Trial synthesis and the choice of ``PILOT_SAMPLES`` (``sizing.rst``)
 * The ABC mapping script and placed timing (``placement_timing.rst``)
 * Trial clock tree and global route (``clock_tree_trial.rst``)
+* First full pass to GDS and sign-off (``full_pass.rst``)
