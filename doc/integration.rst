@@ -46,3 +46,29 @@ Physical
   pitch, which the chip grid must join on M9 or above.
 * The four SRAMs are ``fakeram_256x64`` views, which have only a typical timing
   view. Every figure that rests on them is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of flow variant ``base`` to
+``build/flow/results/asap7/lafayette_cdr/base``:
+
+==========================  ================================================
+file                        content
+==========================  ================================================
+``6_final.gds``             layout, with the SRAMs as their LEF abstracts
+``6_final.v``               final netlist, physical-only cells left out
+``6_final.spef``            parasitics extracted with ``rcx_patterns.rules``
+``6_final.sdc``             the ``func`` constraints as the flow ends
+``lafayette_cdr.lef``       abstract for placement and routing
+``lafayette_cdr_slow.lib``  timing model at SS, written in an SS session
+``lafayette_cdr_fast.lib``  timing model at FF, written in an FF session
+==========================  ================================================
+
+Each timing model is written with its corner alone, because with both corners
+loaded the FF model takes the SS clock latency up to the register clock gate.
+The SDC sets a driving cell on ``clk``, which ``write_timing_model`` counts into
+every arc, so hold read from the models can be optimistic by that cell's delay
+(not measured for this block). Their SRAM paths rest on the typical-only view,
+so they are estimates. The block is not
+signed off yet; the README lists what is open.
