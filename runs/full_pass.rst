@@ -109,6 +109,11 @@ slack          setup -30.3 ps, hold -63.7 ps        the same
 power, ir      stopped at the SPEF                  the same
 =============  ===================================  ===================================
 
+With each miss listed in ``signoff/pending``, a second run on the same layout
+(without ``--record``) ended ``SIGNOFF OPEN``: 24 checks passed, the five above
+open, and ``record`` passed, with all 21 figures within 2% of
+``runs/signoff.csv``.
+
 Logic, bench, coverage, mutants, gate-level simulation, equivalence with the
 synthesized netlist and with the RTL, crossings, structure, placement, grid,
 macros, electrical, corners, clocks, constraints and exceptions pass. The
@@ -171,6 +176,18 @@ found the clock buffers at 0.91 mW, the tree's delay buffers at 0.38 mW, the
 the same as at full load. The input pins keep switching while the valids are
 low, which we have not checked further. The
 two ratios call for more gating, in the RTL and in the tree, and are open.
+
+The flow's own final report ran a static drop analysis at SS with its default
+activity, which gives 142 mW, about ten times the full-load run's 13.7 mW at
+TT::
+
+    Net              : VDD
+    Total power      : 1.42e-01 W
+    Worstcase IR drop: 5.09e-02 V
+    Percentage drop  : 8.08 %
+
+Scaled to the full-load power, that drop would be near 0.8% against the limit
+of 2%. This is a scaling, not a measurement: sign-off's IR check did not run.
 
 Not run or not checked: the IR drop and the sign-off power figures (stopped
 at the SPEF), a hold ECO, and the DRC deck outside the 36 windows that
