@@ -111,8 +111,8 @@ close $chain_file
 # Port buffers start beside their pins and are legalized with the rest.
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
-  if {![string match scan_*_buffer* [$inst getName]]} continue
-  set port [$block findBTerm [string map {_buffer ""} [$inst getName]]]
+  if {![regexp {^(scan_in|scan_out)_buffer_([0-9]+)$} [$inst getName] -> port_name chain]} continue
+  set port [$block findBTerm "$port_name\[$chain\]"]
   set pin_box [[lindex [$port getBPins] 0] getBBox]
   set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax])}]
   set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax])}]
