@@ -19,9 +19,11 @@ first full pass        ``base``    global route    -70.4      -1,472       n/a  
 first full pass        ``base``    ECO, extracted  -30.3      -108         -63.7     n/a       2       6,964        55,718
 =====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
 
-The CI test from a clean clone of commit ``a16303c`` placed the same database
-(variant ``base`` there, WNS +24.1 ps at global placement, 56,466 cells with
-taps) and passed every step in 23.5 minutes.
+The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
+``a0663de`` passed every step in 26.6 minutes, with the renamed scan port
+buffers stitched into 8 chains of 3,541 flops. The clean clone of
+``aefb19d`` before it stopped in global placement on the old buffer names, and
+``a0663de`` fixed that.
 
 Overflow and DRC are counted from global routing on, so placement rows have
 none. The last ``base`` row is sign-off's (commit ``7b8db3c``): extracted
