@@ -22,8 +22,8 @@ WINDOW_MIN_CYCLES = 1024
 JOBS = 3
 
 SRAM_MASTER = "fakeram_256x64"
-CLOCK_GATE = "ICGx1_ASAP7_75t_R"
-CLOCK_GATE_MODEL = "tests/models/ICGx1_ASAP7_75t_R.v"
+CLOCK_GATES = {"ICGx1_ASAP7_75t_R", "ICGx2_ASAP7_75t_R", "ICGx4_ASAP7_75t_R"}
+CLOCK_GATE_MODEL = "tests/models/clock_gates.v"
 PRODUCT_REGISTERS = "*u_correlator.product_i_q* *u_correlator.product_q_q*"
 FUNC_SDC = "constraints/lafayette_cdr_func.sdc"
 LAYER_RC = "flow/rc.tcl"
@@ -238,8 +238,22 @@ def read_power(prefix, log_path):
     if not macros:
         raise CheckError(f"{prefix}.macros.json lists no {SRAM_MASTER}")
 
+    # The split by unit must add up to the cell power of the report.
+    units = {}
+    for line in read_text(f"{prefix}.units.txt").splitlines():
+        fields = line.split()
+        try:
+            units[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            raise CheckError(f"cannot read the line \"{line}\" of {prefix}.units.txt")
+    split_mw = sum(units.values())
+    if abs(split_mw - (groups["Total"] - sram_mw)) > 0.001 * groups["Total"]:
+        raise CheckError(f"the split by unit in {prefix}.units.txt adds up to {split_mw:.3f} mW, not to the "
+                         f"{groups['Total'] - sram_mw:.3f} mW of standard cells")
+
     total_pins = int(annotated.group(1)) + len(unannotated)
     return {
+        "units_mw": units,
         "annotated_pins": int(annotated.group(1)),
         "unannotated_pins": len(unannotated),
         "annotated_pct": 100.0 * int(annotated.group(1)) / max(total_pins, 1),
@@ -399,8 +413,8 @@ def main():
             used = set(text.read().split())
         cells = {}
         for library in libraries:
-            read_liberty(library, used - {SRAM_MASTER, CLOCK_GATE}, cells)
-        missing = sorted(used - set(cells) - {SRAM_MASTER, CLOCK_GATE})
+            read_liberty(library, used - {SRAM_MASTER} - CLOCK_GATES, cells)
+        missing = sorted(used - set(cells) - {SRAM_MASTER} - CLOCK_GATES)
         if missing:
             raise CheckError(f"no TT Liberty cell for {', '.join(missing)}")
         models = os.path.join(work, "cells.v")
@@ -519,6 +533,12 @@ def main():
               f"{result['multiplier_mw']:>10.3f}{result['sram_mw']:>10.3f}"
               f"{result['standard_cell_pct_of_full_load']:>11.1f}{result['annotated_pct']:>10.2f}"
               f"{100.0 - result['nets_without_parasitics_pct']:>10.2f}")
+    print()
+    print(f"{'unit':<22}" + "".join(f"{state:>10}" for state in results))
+    for unit in sorted(set().union(*(result["units_mw"] for result in results.values()))):
+        print(f"{unit:<22}" + "".join(f"{result['units_mw'].get(unit, 0.0):>10.3f}" for result in results.values()))
+    print("units: standard-cell mW by unit; logic and buffers count to the unit of the first flop, clock gate "
+          "or SRAM that they feed, clock buffers to the gate or port of their tree")
     print()
     print(f"estimate: total_mw and sram_mw rest on the typical-only {SRAM_MASTER} view, and cells_mw takes the "
           "load and slew at the SRAM pins from it")

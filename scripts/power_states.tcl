@@ -53,3 +53,6 @@ puts $figures "product_registers [llength $products]"
 puts $figures "multiplier_cells $multiplier_cells"
 puts $figures "multiplier_power $multiplier_power"
 close $figures
+
+# UNITS
+source [file join [file dirname [info script]] power_split.tcl]

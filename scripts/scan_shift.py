@@ -12,7 +12,8 @@ import time
 CHAINS = 8
 SCAN_IN_PIN = "SI"
 SCAN_ENABLE_PIN = "SE"
-MODEL_FILES = {"ICGx1_ASAP7_75t_R": "tests/models/ICGx1_ASAP7_75t_R.v"}
+CLOCK_GATE_MODEL = "tests/models/clock_gates.v"
+MODEL_FILES = {name: CLOCK_GATE_MODEL for name in ("ICGx1_ASAP7_75t_R", "ICGx2_ASAP7_75t_R", "ICGx4_ASAP7_75t_R")}
 SRAM_MASTER = "fakeram_256x64"
 NETLIST_TIME_LIMIT = 600
 COMPILE_TIME_LIMIT = 1200
@@ -550,7 +551,7 @@ def main():
     version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout.splitlines()
     print(version[0] if version else "iverilog gives no version")
     run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb",
-         os.path.join(root, MODEL_FILES["ICGx1_ASAP7_75t_R"]), sram_copy, models, netlist,
+         os.path.join(root, CLOCK_GATE_MODEL), sram_copy, models, netlist,
          os.path.join(root, "tests/scan_shift/scan_shift_tb.sv")],
         os.path.join(arguments.work, "compile.log"), COMPILE_TIME_LIMIT)
     trace_path = os.path.join(arguments.work, "trace.txt")

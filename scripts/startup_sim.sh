@@ -61,7 +61,7 @@ sed '/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d' "$sram_model" > "$work/f
 cd "$root"
 iverilog -V 2>&1 | sed -n 1p
 iverilog -g2012 -o "$work/startup.vvp" -s startup_tb \
-  tests/models/ICGx1_ASAP7_75t_R.v "$work/fakeram_256x64.v" "${sources[@]}" tests/startup/startup_tb.sv \
+  tests/models/clock_gates.v "$work/fakeram_256x64.v" "${sources[@]}" tests/startup/startup_tb.sv \
   > "$work/compile.log" 2>&1 || { cat "$work/compile.log"; fail "compilation failed"; }
 
 status=0

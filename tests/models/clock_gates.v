@@ -40,3 +40,27 @@ module ICGx1_ASAP7_75t_R (
     end
 
 endmodule
+
+// LARGER DRIVES
+// The flow sizes up the gates at the top of the register clock tree. They share the ICGx1 logic.
+module ICGx2_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx4_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
