@@ -8,6 +8,10 @@
 # The SRAMs are clocked ahead of the flops by SRAM_CLOCK_ADVANCE_PS, because their read data
 # feeds the running-sum adders with 240 ps of clock-to-output at the slow corner. Their input
 # paths start at flops and have the slack to spare.
+# Gates in GATE_CLOCK_ADVANCE are likewise set ahead by the given ps. The loop gain registers
+# feed the loop filter's multipliers in one core period, and they launch from the deepest branch,
+# below the register clock gate, where OCV costs about 25 ps. They change only on a register
+# write, and their other loads are the read data multiplexer, so their hold paths have room.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -77,6 +81,9 @@ proc balance_level {level} {
   set moved 0
   dict for {gate arrivals} $groups {
     set late [expr {[mean $arrivals] - $target}]
+    if {[dict exists $::env(GATE_CLOCK_ADVANCE) [$gate getName]]} {
+      set late [expr {$late + [dict get $::env(GATE_CLOCK_ADVANCE) [$gate getName]]}]
+    }
     if {$late < 10.0} continue
     set clock_pin [$gate findITerm CLK]
     set wanted [expr {[pin_arrival $clock_pin] - $late}]

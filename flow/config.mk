@@ -72,6 +72,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE_PS = 60
+export GATE_CLOCK_ADVANCE = u_regfile.u_loop_gain_gate.u_icg 30
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 

@@ -1,5 +1,21 @@
 set block [ord::get_db_block]
 
+# CLOCK GATE SIZES
+# The loop gains launch from the deepest branch of the tree, below the register clock gate and
+# a register-file gate, and OCV on that branch cost setup into the loop filter. Stronger gates
+# shorten it. The register clock gate drives the whole register file and becomes ICGx4, and the
+# register-file gates become ICGx2. The tree step legalizes the wider cells.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set name [$inst getName]
+  if {$name eq "u_reg_clock_gate.u_icg"} {
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
+  } elseif {[string match u_regfile.* $name]} {
+    $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_R]
+  }
+}
+
 # SRAM CLOCK GATES
 # Each history gate clocks only its SRAM, whose clock pin faces the channel for the east
 # column, while the placer keeps logic out of the channel. The gate is moved beside the pin,
