@@ -52,6 +52,7 @@ export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export SRAM_CHANNEL_UM = 10.8
+export SRAM_STACK_GAP_UM = 0.96
 export SRAM_HALO_UM = 1.08
 export MACRO_ROWS_HALO_X = $(SRAM_HALO_UM)
 export MACRO_ROWS_HALO_Y = 0.54

@@ -48,7 +48,7 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set channel $::env(SRAM_CHANNEL_UM)
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
-set sram_rows [expr {int(ceil((2 * $sram_height + $halo_y) / $row_height))}]
+set sram_rows [expr {int(ceil((2 * $sram_height + $::env(SRAM_STACK_GAP_UM) + $halo_y) / $row_height))}]
 set taps 0
 for {set pass 0} {$pass < 5} {incr pass} {
   set core_area [expr {($cell_area + $swap_area + $taps * $tap_area + $macro_area) / $utilization}]

@@ -26,7 +26,12 @@ set channel [expr {round($::env(SRAM_CHANNEL_UM) * $dbu)}]
 set east_x [expr {[$core xMax] - $width}]
 set west_x [expr {$east_x - $channel - $width}]
 set south_y [$core yMin]
-set north_y [expr {$south_y + $height}]
+
+# The north row stands SRAM_STACK_GAP_UM above the south row. Abutted, the lowest pins of the
+# north SRAMs lay 24 nm from the M4 obstruction of the SRAMs below, and the router's wires on
+# them broke the M4 spacing rule. The gap is a whole number of M4 tracks.
+set gap [expr {round($::env(SRAM_STACK_GAP_UM) * $dbu)}]
+set north_y [expr {$south_y + $height + $gap}]
 
 dict for {band inst} $srams {
   set x [expr {$band % 2 ? $east_x : $west_x}]

@@ -78,7 +78,7 @@ for {set bit 0} {$bit < 28} {incr bit} {
 }
 lappend names rot_valid
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
-set sram_top [expr {$core_bottom + 2 * [$sram_master getHeight] / double($dbu)}]
+set sram_top [expr {$core_bottom + 2 * [$sram_master getHeight] / double($dbu) + $::env(SRAM_STACK_GAP_UM)}]
 set center [expr {($sram_top + $core_bottom + $band_span) / 2}]
 place_row $names east M4 [expr {$center - 14 * 8 * 0.048}] 8
 
