@@ -38,7 +38,8 @@ Clocks and resets
 ``clk`` is the only clock source. It enters at the middle of the south edge.
 
 The register clock ``reg_clk`` is ``clk`` passed through an integrated clock
-gate (``ICGx1_ASAP7_75t_R`` behind ``cdr_clock_gate``). The pin ``reg_clk_en``
+gate (``ICGx1_ASAP7_75t_R`` behind ``cdr_clock_gate``, sized up to ICGx4 at
+the tree step, with the register file's gates at ICGx2). The pin ``reg_clk_en``
 is captured in the core register ``reg_clk_en_q``, and that register alone
 enables the gate in functional mode. The chip's clock controller drives
 ``reg_clk_en`` high in every second core cycle, so a rising edge of ``reg_clk``
@@ -332,6 +333,15 @@ activity:
 The limits are idle standard-cell power at most 15% of full load, two-band load
 at most 75% of full load, and at least 90% of flops behind clock gates.
 
+The two-band limit holds only if the four bands carry at least half of the
+full-load power, because two of them must save a quarter. The detector and the
+loop filter run at the symbol rate in both states, so they must take less than
+half. The idle limit has to cover the root of the clock tree, which reaches
+every gate and free flop, the free NCO accumulators, and the input buffers and
+hold buffers at the sample and symbol pins, which keep switching whenever the
+pins do. The power check splits each state by unit, and ``runs/power_states.rst``
+gives the measured split against these needs.
+
 Timing
 ------
 
@@ -436,7 +446,9 @@ The core is therefore 113.9 um wide and 142.6 um tall, inside a die of
 * The four SRAMs stand as a 2x2 block in the south-east corner in R0, flush
   with the core's east and south edges, bands 0 and 2 in the west column. Their
   pins are on their west edges, so a 10.8 um channel between the columns gives
-  the east column's pins room for hold buffers. Soft blockages keep placed logic
+  the east column's pins room for hold buffers. The north row stands 0.96 um
+  (20 M4 tracks) above the south row, because the lowest pins of an SRAM lie
+  24 nm from its edge, too close to the M4 obstruction of an SRAM abutted below. Soft blockages keep placed logic
   out of the channel and out of a 3.24 um strip along the west column's pins.
 * The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7,
   M8 and M9 straps at 21.6 um. The M9 shapes are the block's supply pins. M5
@@ -447,6 +459,12 @@ The core is therefore 113.9 um wide and 142.6 um tall, inside a die of
   about 60 ps ahead of the flops, because its read data reaches the running-sum
   adders after 240 ps of clock-to-output at SS, while its own inputs come from
   flops with slack to spare.
+* The loop gain registers (``kp``, ``ki``) are clocked about 30 ps ahead in the
+  same way. They sit below the register clock gate and their own gate, the
+  deepest branch of the tree, and feed the loop filter's multipliers in one
+  core period, where OCV on the unshared branches costs about 25 ps. The
+  register clock gate is an ICGx4 and the register file's gates are ICGx2,
+  which shortens that branch.
 
 Scan
 ----
@@ -458,3 +476,17 @@ stitched in placement order after global placement. Flops are swapped to
 output, which the swap accounts for. No chain ends on a synchronizer's first
 stage. ``scan_en`` is free in the flow's constraints, so shift paths get hold
 repair, and held at 1 by case analysis in the ``shift`` mode's constraints.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ef5abd2``, the last commit that changed
+``rtl/``. The first full pass and its sign-off run found no functional fault:
+bench, coverage, mutants, gate-level simulation and equivalence pass. Its
+timing misses are left to the flow and the ECO stage. Its power misses come
+from how the power divides between the symbol loop, the bands and the clock
+root, not from a register group without a gate, so they do not call for an RTL
+change either (``runs/power_states.rst``).
+
+After freeze, an RTL change needs a reason from a report, a review or a failing
+test, and it is listed here with that reason. There has been none.

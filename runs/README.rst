@@ -17,6 +17,12 @@ one tap, stock tree    ``route1``  global route    n/a        n/a          n/a  
 first full pass        ``base``    tree, repairs   -65.0      n/a          +14.9 FF  n/a       n/a     n/a          55,636
 first full pass        ``base``    global route    -70.4      -1,472       n/a       0         n/a     7,034        55,718
 first full pass        ``base``    ECO, extracted  -30.3      -108         -63.7     n/a       2       6,964        55,718
+clean checkout         ``base``    ECO, extracted  -30.3      -108         -8.5      n/a       2       6,964        55,718
+sized register gates   ``base``    tree, repairs   -24.5      n/a          n/a       n/a       n/a     n/a          n/a
+sized register gates   ``base``    global route    -40.9      -156         n/a       0         n/a     7,029        55,630
+SRAM rows apart        ``base``    placement       -2.9       -3.5         n/a       n/a       n/a     n/a          n/a
+SRAM rows apart        ``base``    tree, repairs   -13.9      n/a          n/a       n/a       n/a     n/a          n/a
+SRAM rows apart        ``base``    global route    -28.1      -89          n/a       0         n/a     7,009        n/a
 =====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
@@ -26,9 +32,16 @@ buffers stitched into 8 chains of 3,541 flops. The clean clone of
 ``a0663de`` fixed that.
 
 Overflow and DRC are counted from global routing on, so placement rows have
-none. The last ``base`` row is sign-off's (commit ``7b8db3c``): extracted
-parasitics, worst hold over every corner, and the router's markers. Hold
-before the tree is not meaningful and is repaired after it.
+none. The ECO rows are sign-off's: extracted parasitics, worst hold over every
+corner, and the router's markers. The first full pass is commit ``7b8db3c``,
+the clean checkout ``3751600`` with the same layout, the sized register gates
+``baa3fe6`` on the clean checkout's placement, and the SRAM rows apart
+``f38fddb`` from the floorplan on. Hold before the tree is not meaningful and
+is repaired after it. Tree rows are the repair log's WNS after the setup
+repair of ``cts_repair.tcl``.
+
+The CI test (``.ci/run`` with an empty ``HOME``) passed from a clean clone of
+``baa3fe6`` in 32.6 minutes, with other runs sharing the machine.
 
 Records:
 
@@ -36,3 +49,5 @@ Records:
 * The ABC mapping script and placed timing (``placement_timing.rst``)
 * Trial clock tree and global route (``clock_tree_trial.rst``)
 * First full pass to GDS and sign-off (``full_pass.rst``)
+* Power states split by unit (``power_states.rst``)
+* ``make signoff`` from a clean checkout (``clean_checkout.rst``)

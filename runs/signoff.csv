@@ -11,9 +11,10 @@ lafayette_cdr,core_area_um2,16243.3
 lafayette_cdr,die_area_um2,17370
 lafayette_cdr,excepted_endpoints,8
 lafayette_cdr,exceptions,6
-lafayette_cdr,hold_slack_ns,-0.063692
+lafayette_cdr,hold_slack_ns,-0.008521
 lafayette_cdr,max_delays_ns,5.941
 lafayette_cdr,period_ns,0.941
+lafayette_cdr,power_mw,25.6789
 lafayette_cdr,setup_slack_ns,-0.030251
 lafayette_cdr,synth_cells,48698
 lafayette_cdr,timed_endpoints,15092
