@@ -79,8 +79,10 @@ First review
      - serious
      - Only the phase accumulators run free; the table address is registered
        in the valid-gated capture group.
-     - power of the ``test=workload`` and ``test=idle`` activity; a miss until
-       the routed design is measured (the bench runs exist and pass)
+     - power of the ``test=workload`` and ``test=idle`` activity
+       (``check-power``): the bands' tables and adders are quiet in idle
+       (0.15 to 0.17 mW a band), and idle still misses at 23.7% for the clock
+       root and the input pins (``runs/power_states.rst``)
    * - R9
      - West capture at 260 ps, north at 320 ps, east outputs at 250 ps: each
        edge is balanced on its own, but against the clock's single mean the

@@ -82,3 +82,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_setup.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
+
+# ECO
+# The hold passes swap a cell to a slower threshold voltage only while its setup slack at the
+# pass's corner is above this. The FF pass does not see setup at SS, and the setup pass after
+# it checks that.
+export ECO_HOLD_SETUP_MARGIN_PS = 250

@@ -35,13 +35,52 @@ report_tns
 # its buffer moves crash (signal 11 in makeBufferedNetGroute and addDirtyNet), and even its
 # threshold swaps left nets without wires. After a fresh global route the detailed router took
 # the whole design again (487,360 violations at 30% of its first pass).
-if {$repair ne "setup"} {
-  error "ECO $repair: only setup is repaired on the routed database"
-}
+# Hold is repaired the other way, by swapping cells on failing paths to the next slower
+# threshold voltage of the same size (SLVT to LVT, LVT to RVT). A cell is swapped only while
+# its own worst setup slack at this corner is above ECO_HOLD_SETUP_MARGIN_PS, because setup is
+# not seen at the slow corner in this session. The setup pass that follows would show a setup
+# path that it broke.
 set db [ord::get_db]
 set swapped 0
 set swap_file [open $::env(OBJECTS_DIR)/eco_${repair}_$corner.swaps w]
-for {set round 0} {$round < 20} {incr round} {
+if {$repair eq "hold"} {
+  set slower {SL L L R}
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 4 -slack_max 0]
+    if {![llength $paths]} break
+    # The paths are read in full before any setup slack is asked for or any cell swapped,
+    # since either invalidates them.
+    set outputs [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          dict set outputs [get_full_name $pin] $pin
+        }
+      }
+    }
+    set round_swaps 0
+    dict for {pin_name pin} $outputs {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL"} continue
+      if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base flavor]} continue
+      if {[string match ICG* $base]} continue
+      set setup_slack [get_property $pin slack_max]
+      if {$setup_slack eq "INF" || $setup_slack < $::env(ECO_HOLD_SETUP_MARGIN_PS)} continue
+      set master [$db findMaster ${base}_ASAP7_75t_[dict get $slower $flavor]]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      puts $swap_file "[$inst getName] [$master getName]"
+      incr round_swaps
+    }
+    incr swapped $round_swaps
+    puts "ECO $repair at $corner, round $round: [llength $paths] failing paths, $round_swaps cells swapped"
+    if {!$round_swaps} break
+  }
+} elseif {$repair ne "setup"} {
+  error "ECO $repair: only setup and hold are repaired on the routed database"
+}
+for {set round 0} {$repair eq "setup" && $round < 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 -slack_max 0]
   if {![llength $paths]} break
   set round_swaps 0
@@ -49,7 +88,7 @@ for {set round 0} {$round < 20} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst eq "NULL"} continue
       set master_name [[$inst getMaster] getName]
       if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base]} continue
@@ -67,7 +106,7 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 close $swap_file
-puts "ECO $repair at $corner: $swapped cells swapped to SLVT"
+puts "ECO $repair at $corner: $swapped cells swapped"
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef

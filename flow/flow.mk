@@ -44,7 +44,7 @@ $(eval $(call stage-digest,place,PLACEMENT,$(PLACE_INPUTS)))
 $(eval $(call stage-digest,cts,CLOCK_TREE,$(CTS_INPUTS) $(FUNC_SDC)))
 $(eval $(call stage-digest,grt,ROUTING_AND_REPORTS,$(GRT_INPUTS)))
 $(eval $(call stage-digest,route,ROUTING_AND_REPORTS,$(ROUTE_INPUTS),$(ROUTE_CORES)))
-$(eval $(call stage-digest,eco,ROUTING_AND_REPORTS,$(ECO_INPUTS) $(FUNC_SDC),$(ECO_PASSES)))
+$(eval $(call stage-digest,eco,ROUTING_AND_REPORTS ECO,$(ECO_INPUTS) $(FUNC_SDC),$(ECO_PASSES)))
 $(eval $(call stage-digest,final,ROUTING_AND_REPORTS,$(FINAL_INPUTS)))
 
 .PHONY: FORCE
@@ -88,9 +88,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.di
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # The ECO stage runs its passes in turn on the routed database, each with one corner and
-# extracted parasitics. It swaps threshold voltages only, so no net is routed again, and hold
-# is left to the tree and route stages until a rerouting pass works.
-ECO_PASSES = setup:slow
+# extracted parasitics. It swaps threshold voltages only, so no net is routed again: hold at
+# FF and SS by slower cells, then setup at SS by faster ones.
+ECO_PASSES = hold:fast hold:slow setup:slow
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.digest
 	@input=5_3_fillcell.odb; \
