@@ -23,6 +23,7 @@ sized register gates   ``base``    global route    -40.9      -156         n/a  
 SRAM rows apart        ``base``    placement       -2.9       -3.5         n/a       n/a       n/a     n/a          n/a
 SRAM rows apart        ``base``    tree, repairs   -13.9      n/a          n/a       n/a       n/a     n/a          n/a
 SRAM rows apart        ``base``    global route    -28.1      -89          n/a       0         n/a     7,009        n/a
+SRAM rows apart        ``base``    ECO, extracted  +1.5       0            +0.3      n/a       0       6,938        55,327
 =====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
@@ -36,7 +37,7 @@ none. The ECO rows are sign-off's: extracted parasitics, worst hold over every
 corner, and the router's markers. The first full pass is commit ``7b8db3c``,
 the clean checkout ``3751600`` with the same layout, the sized register gates
 ``baa3fe6`` on the clean checkout's placement, and the SRAM rows apart
-``f38fddb`` from the floorplan on. Hold before the tree is not meaningful and
+``f38fddb`` from the floorplan on, with the hold ECO of ``f5b6743``. Hold before the tree is not meaningful and
 is repaired after it. Tree rows are the repair log's WNS after the setup
 repair of ``cts_repair.tcl``.
 
@@ -51,3 +52,5 @@ Records:
 * First full pass to GDS and sign-off (``full_pass.rst``)
 * Power states split by unit (``power_states.rst``)
 * ``make signoff`` from a clean checkout (``clean_checkout.rst``)
+* Second layout: sized register gates, SRAM rows apart, hold ECO, and its
+  sign-off (``closure_pass.rst``)

@@ -73,5 +73,7 @@ root tree, delay cells instead of buffers for the symbol inputs' hold repair,
 and symbol and sample pins that hold still while their valid is low, which
 the specification does not state.
 
-Not done: the split has not been run on a layout with the sized register clock
-gates, and no trial of a lighter tree or of held idle inputs has been run.
+The second layout (``closure_pass.rst``) gives the same picture: 83.3% and
+22.9%, the symbol loop at 48% of full load and the clock root at 1.11 mW.
+
+Not done: no trial of a lighter tree or of held idle inputs has been run.
