@@ -42,7 +42,8 @@ is repaired after it. Tree rows are the repair log's WNS after the setup
 repair of ``cts_repair.tcl``.
 
 The CI test (``.ci/run`` with an empty ``HOME``) passed from a clean clone of
-``baa3fe6`` in 32.6 minutes, with other runs sharing the machine.
+``baa3fe6`` in 32.6 minutes, with other runs sharing the machine, and in 20.1
+minutes from a clean clone of ``bcb8673``.
 
 Records:
 
