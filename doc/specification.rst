@@ -398,9 +398,17 @@ taps per band   synthesized cells  flops           placed cells
 2               54,875            3,905           about 60,800
 ==============  ================  ==============  ====================
 
-Placed cells exclude the 2,400 tap cells. One tap per band comes nearest the
-planned 49,000 placed cells, so ``PILOT_SAMPLES`` is 1. Each window then carries
-half the pilot samples of the two-tap plan, which the requirements accept.
+Placed cells exclude the 2,400 tap cells. One tap per band is the smallest
+design that keeps the full function, so ``PILOT_SAMPLES`` is 1. Each window then
+carries half the pilot samples of the two-tap plan, which the requirements
+accept.
+
+The plan's first estimate was about 49,000 placed cells, which is close to
+the synthesized count alone. The clock tree, the timing repair and the hold
+buffers on the 832 input bits add about 6,600 cells after synthesis, so the
+planned size is about 55,000 placed cells. The second layout has 55,327 (flow
+variant ``base``, commit ``f5b6743``, sign-off ``size``). The locked cell
+limit is a ceiling, since synthesis settings alone move the count by half.
 
 Floorplan
 ---------

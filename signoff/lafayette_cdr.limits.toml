@@ -78,3 +78,7 @@ max = 32
 [[goal]]
 figure = "bench_symbol_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 17400
