@@ -25,6 +25,7 @@ early: ci-place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff_early
 
 include flow/flow.mk
+include flow/handoff.mk
 include flow/checks.mk
 include flow/checks_clock.mk
 include flow/checks_power.mk
@@ -33,12 +34,13 @@ include flow/checks_power.mk
 # The project's own checks all run, and the sign-off run follows, even when one of them fails,
 # so that every figure is reported. The target fails afterwards if anything did.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-OWN_CHECKS = check-startup check-scan-shift check-floorplan check-clock check-cells check-power
+OWN_CHECKS = check-views check-startup check-scan-shift check-floorplan check-clock check-cells check-power
 OWN_CHECK_ARGS = SHIFT_ODB=$(FINAL_ODB) CHECK_FLOORPLAN_ODB=$(FINAL_ODB) CHECK_ODB=$(FINAL_ODB)
 SIGNOFF_CORES = 8
 SIGNOFF_ARGS =
 
-signoff: handoff
+signoff: gds
+	$(MAKE) --no-print-directory handoff
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS) || failed="$$failed $$check"; \

@@ -3,6 +3,7 @@
   "files": [
     "rtl/cdr_clock_gate.sv",
     "rtl/cdr_sync.sv",
+    "rtl/cdr_isolate.sv",
     "rtl/cdr_history_ram.sv",
     "rtl/cdr_sine_table.sv",
     "rtl/cdr_band_correlator.sv",

@@ -166,3 +166,70 @@ Second review
      - Every skew holds while band 0 is disabled or has not stored since it was
        enabled, and the status register shows it.
      - ``test=code_wrap``
+
+Input isolation review
+----------------------
+
+After RTL freeze, the idle power split called for AND isolation of the symbol
+and sample inputs (specification, RTL freeze). The change was reviewed before
+its RTL was written, by a reviewer who had only the requirements and the
+changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The plan change named the band enable after its synchronizer as the
+       isolation control, while the capture gate opens on ``band_valid[b]`` and
+       the band's active bit of the current window. With band 3's enable
+       cleared and set again inside one window, or a register reset alone in
+       mid-window, the gate opens with the AND closed and the band adds zeros.
+     - serious
+     - The AND gates take the gate's own enable term, ``capture_valid``, so
+       the two cannot differ in any cycle.
+     - ``test=band_return`` (band 3's enable cleared and set inside one window
+       with its valid high), ``test=reg_reset``, ``test=core_reset``
+   * - I2
+     - Synthesis may move the AND gates behind the 16:1 lane multiplexer,
+       which is the same function with 8 gates instead of 128, and hold repair
+       may put its buffers between the pin and the AND gate. Equivalence passes
+       either way, and only power would show it.
+     - moderate
+     - The AND gates are in a wrapper, ``cdr_isolate``, whose output net is
+       kept through synthesis. The power split gives hold buffers between a pin
+       and its first logic a row of their own per pin group.
+     - ``check-power`` rows ``hold buffers, symbol pins`` and ``hold buffers,
+       sample pins`` on the routed database
+   * - I3
+     - An isolation control tied high is invisible at every port, so its
+       mutant survives, and its stuck-at-1 faults are redundant for scan.
+     - moderate
+     - Sign-off's mutant check replaces a mutant that a proof shows to change
+       no output. The redundant faults are left, since the project has no ATPG
+       figure that they would lower.
+     - sign-off ``mutants`` (a drawn mutant of ``cdr_isolate`` was caught by
+       ``test=axi``)
+   * - I4
+     - The change covers 1.31 mW of idle power at most, while idle must lose
+       1.03 mW, and the input buffers and the free NCO accumulators keep
+       switching. The change alone may not reach the limit.
+     - moderate
+     - The change is judged with the power split at the tree stage, beside the
+       clock tree and hold repair attempts, and the idle figure stands in the
+       run records with what is left.
+     - ``runs/power_isolation.rst``
+   * - I5
+     - The size, floorplan and RTL freeze sections go stale: about 830 AND
+       gates raise the cell count and the utilization inside the locked
+       outline.
+     - minor
+     - The outline is held at the freeze's core width (``CORE_WIDTH_UM``), the
+       floorplan check reports the starting utilization that results, and the
+       specification lists the change.
+     - ``check-floorplan``

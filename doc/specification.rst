@@ -132,6 +132,13 @@ references are ``ref_i = sin(address + 64)`` (the cosine) and
 ``ref_q = -sin(address)``. The products are ``sample * ref_i`` and
 ``sample * ref_q``.
 
+The band's 128 sample bits are ANDed with the capture gate's own enable term
+(``band_valid[b]`` and the band active in the current window) ahead of the lane
+multiplexer, so the multiplexer holds still while the band is idle or disabled
+and its ADC keeps the pins switching. The capture register loads only when that
+term is high or in reset, when it loads zero, so the isolation changes no
+result.
+
 In every counted cycle the accumulator adds the sum of the band's tap products,
 ``acc = sat24(acc + sum of products)``, where ``sat24`` clamps to
 [-2^23, 2^23 - 1]. A window is saturated if any clamp happened in it. At the
@@ -233,7 +240,10 @@ symbols are not contiguous with the previous cycle's (the lane carries about
 ``d[-1] = d[32] = 0``.
 
 The error fits 16 bits (at most 32 * 128 * 6). The detector takes all 32
-symbols in every cycle, with no stall.
+symbols in every cycle, with no stall. The 320 symbol bits are ANDed with
+``sym_valid`` ahead of the capture registers, which load only with
+``sym_valid`` high or in reset, so the pins' input and hold buffers downstream
+of the AND gates stay still while the equalizer idles.
 
 The loop filter runs once for each valid symbol cycle, with the gains ``kp`` and
 ``ki`` (8-bit unsigned):
@@ -326,12 +336,24 @@ activity:
 * Full load (``test=workload``). All four bands enabled and valid, symbols in
   every cycle.
 * Two-band load (``test=two_band``). Bands 2 and 3 disabled, so their capture
-  gates stay closed and their multiplier operands are held.
+  gates stay closed and their multiplier operands are held. Symbols arrive in
+  half the cycles, at random (``sym_valid`` high in 128 of 256 cycles on
+  average).
 * Idle (``test=idle``). All valids low and the loop frozen, with AXI reads
   continuing.
 
 The limits are idle standard-cell power at most 15% of full load, two-band load
 at most 75% of full load, and at least 90% of flops behind clock gates.
+
+The symbol rate of the two-band state follows from how the lane runs with two
+of its four bands switched off. Each band carries a quarter of the lane's
+spectrum, so with two bands the lane carries half the bandwidth and runs at
+half its symbol rate, about 26 symbols per core cycle instead of 52.7. The
+equalizer hands the detector the same share of the lane's symbols as at full
+rate, so a group of 32 arrives in half the cycles. The power check also
+reports the two-band ratio with symbols in every cycle (cases generated with
+``--two-band-every-cycle``), which is the bound for an equalizer that keeps
+delivering full groups.
 
 The two-band limit holds only if the four bands carry at least half of the
 full-load power, because two of them must save a quarter. The detector and the
@@ -428,7 +450,12 @@ core at 56%                 16,243.3
 ==========================  ===========
 
 The core is therefore 113.9 um wide and 142.6 um tall, inside a die of
-118.3 x 146.9 um with a 2.16 um margin.
+118.3 x 146.9 um with a 2.16 um margin (17,370 um2).
+
+The outline was locked at RTL freeze, so later RTL changes fill the same core
+(``CORE_WIDTH_UM`` in the flow settings). The input isolation and the history's
+carry-save stage (section RTL freeze) bring the standard cells to 6,009.1 um2
+after synthesis, and the starting utilization to 56.31% (flow variant ``fin``).
 
 .. code-block:: text
 
@@ -497,4 +524,22 @@ root, not from a register group without a gate, so they do not call for an RTL
 change either (``runs/power_states.rst``).
 
 After freeze, an RTL change needs a reason from a report, a review or a failing
-test, and it is listed here with that reason. There has been none.
+test, and it is listed here with that reason.
+
+=====================  ==============================================================
+change                 reason
+=====================  ==============================================================
+input isolation        The power split of the idle run showed the symbol and sample
+(``cdr_isolate``)      pins driving the detector's hold buffers and capture inputs
+                       and the bands' lane multiplexers while every valid was low
+                       (``runs/power_isolation.rst``). The change was reviewed
+                       before its RTL was written (design review, input isolation).
+history carry-save     With the isolation in place, synthesis chained two adders
+stage                  behind the SRAM read data in the running sums, and placement
+                       missed setup by 59 to 109 ps on that path in three
+                       syntheses (``runs/power_isolation.rst``). One carry-save
+                       stage ahead of a single adder takes the read data last.
+=====================  ==============================================================
+
+The outline stays at the freeze's size (``CORE_WIDTH_UM``), and the cells that
+a change adds raise the starting utilization (section Floorplan).

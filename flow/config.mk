@@ -45,6 +45,8 @@ export SETUP_SLACK_MARGIN = 0
 # FLOORPLAN
 export TARGET_UTILIZATION = 0.56
 export TARGET_ASPECT = 1.25
+# The core width of the RTL freeze, at which the outline was locked (118.26 x 146.88 um die).
+export CORE_WIDTH_UM = 113.94
 export CORE_MARGIN_UM = 2.16
 export SCAN_FLOP_CELL = SDFHx1_ASAP7_75t_R
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/core_size.tcl
@@ -71,9 +73,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
+# Left to choose, the tree builder takes BUFx24 for every stage, and its 471 buffers drew
+# 3.8 mW of the 13.0 mW of full load. Smaller buffers cut that to 2.4 mW, and the root's share
+# in idle from 1.16 to 0.66 mW (runs/power_clock_tree.rst).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE_PS = 60
 export GATE_CLOCK_ADVANCE = u_regfile.u_loop_gain_gate.u_icg 30
+# Inputs isolated in the RTL, whose hold delay belongs behind the isolation gates.
+export ISOLATED_INPUTS = sym_soft* sym_decision* band_sample*
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
 
@@ -88,3 +96,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
 # pass's corner is above this. The FF pass does not see setup at SS, and the setup pass after
 # it checks that.
 export ECO_HOLD_SETUP_MARGIN_PS = 250
+# The leakage pass swaps SLVT cells to LVT down to this setup slack at SS.
+export ECO_LEAKAGE_SETUP_MARGIN_PS = 30

@@ -49,10 +49,9 @@ set channel $::env(SRAM_CHANNEL_UM)
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set sram_rows [expr {int(ceil((2 * $sram_height + $::env(SRAM_STACK_GAP_UM) + $halo_y) / $row_height))}]
-set taps 0
-for {set pass 0} {$pass < 5} {incr pass} {
-  set core_area [expr {($cell_area + $swap_area + $taps * $tap_area + $macro_area) / $utilization}]
-  set width [expr {sqrt($core_area / $aspect)}]
+proc tap_count {width} {
+  upvar row_height row_height aspect aspect sram_rows sram_rows sram_width sram_width channel channel \
+    halo_x halo_x
   set rows [expr {int($aspect * $width / $row_height)}]
   set west_length [expr {$width - 2 * $sram_width - $channel - $halo_x}]
   set taps [expr {2 * $rows + 2 * $sram_rows}]
@@ -63,10 +62,27 @@ for {set pass 0} {$pass < 5} {incr pass} {
       incr taps [expr {int(($length - $offset) / 50.0) + 1}]
     }
   }
+  return $taps
+}
+
+set taps 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set core_area [expr {($cell_area + $swap_area + $taps * $tap_area + $macro_area) / $utilization}]
+  set width [expr {sqrt($core_area / $aspect)}]
+  set taps [tap_count $width]
+}
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze. A later change that adds cells fills the same core, and
+# the starting utilization follows from it.
+if {[info exists ::env(CORE_WIDTH_UM)]} {
+  set width $::env(CORE_WIDTH_UM)
+  set taps [tap_count $width]
 }
 
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($aspect * $width / $row_height) * $row_height}]
+set utilization [expr {($cell_area + $swap_area + $taps * $tap_area + $macro_area) / ($width * $height)}]
 
 # OUTLINE
 # The margin is a whole number of sites, rows and M4 tracks, so that the SRAM pins at the
@@ -80,7 +96,7 @@ puts $report [format "standard cells        %10.1f um2" $cell_area]
 puts $report [format "scan swap             %10.1f um2  (%d flops)" $swap_area $flops]
 puts $report [format "taps, estimated       %10.1f um2  (%d cells)" [expr {$taps * $tap_area}] $taps]
 puts $report [format "SRAMs                 %10.1f um2" $macro_area]
-puts $report [format "core                  %10.1f um2  at %.2f" [expr {$width * $height}] $utilization]
+puts $report [format "core                  %10.1f um2  at %.4f" [expr {$width * $height}] $utilization]
 puts $report [format "core outline          %.3f x %.3f um  (height to width %.4f)" $width $height [expr {$height / $width}]]
 puts $report "die area              $::env(DIE_AREA)"
 puts $report "core area             $::env(CORE_AREA)"

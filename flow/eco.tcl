@@ -77,8 +77,36 @@ if {$repair eq "hold"} {
     puts "ECO $repair at $corner, round $round: [llength $paths] failing paths, $round_swaps cells swapped"
     if {!$round_swaps} break
   }
+} elseif {$repair eq "leakage"} {
+  # An SLVT cell leaks about ten times its LVT twin. Each one is swapped to LVT while its worst
+  # setup slack stays above ECO_LEAKAGE_SETUP_MARGIN_PS. Slack is asked for again after every
+  # swap, so cells further along a path see the delay that the earlier swaps added.
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base] && ![string match ICG* $base]} {
+      lappend candidates [list $inst $base]
+    }
+  }
+  foreach candidate $candidates {
+    lassign $candidate inst base
+    set cell [get_cells [$inst getName]]
+    set slack INF
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} {
+        set slack $pin_slack
+      }
+    }
+    if {$slack eq "INF" || $slack < $::env(ECO_LEAKAGE_SETUP_MARGIN_PS)} continue
+    set master [$db findMaster ${base}_ASAP7_75t_L]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    puts $swap_file "[$inst getName] [$master getName]"
+    incr swapped
+  }
+  puts "ECO $repair at $corner: [llength $candidates] SLVT cells, $swapped swapped to LVT"
 } elseif {$repair ne "setup"} {
-  error "ECO $repair: only setup and hold are repaired on the routed database"
+  error "ECO $repair: only leakage, setup and hold are repaired on the routed database"
 }
 for {set round 0} {$repair eq "setup" && $round < 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 -slack_max 0]

@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=4 DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-inputs synth floorplan place cts grt route eco final gds handoff ci-place check-floorplan test-check-floorplan flow-clean
+.PHONY: flow-inputs synth floorplan place cts grt route eco final gds ci-place check-floorplan test-check-floorplan flow-clean
 
 # STAGE INPUTS
 # Each stage depends on a digest of its own settings and scripts, which is rewritten only when
@@ -88,9 +88,10 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.di
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # The ECO stage runs its passes in turn on the routed database, each with one corner and
-# extracted parasitics. It swaps threshold voltages only, so no net is routed again: hold at
-# FF and SS by slower cells, then setup at SS by faster ones.
-ECO_PASSES = hold:fast hold:slow setup:slow
+# extracted parasitics. It swaps threshold voltages only, so no net is routed again: SLVT cells
+# with setup slack to LVT for leakage, hold at FF and SS by slower cells, then setup at SS by
+# faster ones.
+ECO_PASSES = leakage:slow hold:fast hold:slow setup:slow
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.digest
 	@input=5_3_fillcell.odb; \
@@ -110,18 +111,6 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.digest
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
-
-# HAND-OFF VIEWS
-# The finish step writes the netlist, SPEF, SDC and DEF. Each corner's timing model is written in
-# a session of its own, because with both corners loaded the fast model takes the slow corner's
-# clock latency up to the register clock gate.
-HANDOFF_VIEWS = $(addprefix $(FLOW_RESULTS)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc \
-	lafayette_cdr.lef lafayette_cdr_slow.lib lafayette_cdr_fast.lib)
-
-handoff: $(FLOW_RESULTS)/6_final.gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	ls -l $(HANDOFF_VIEWS)
 
 # CI
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb

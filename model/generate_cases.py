@@ -776,15 +776,27 @@ class Run:
 # RUNS
 
 
-def run_workload(run, bands=0xF):
+def run_workload(run, bands=0xF, symbol_threshold=None):
+    # A threshold gives symbols in that share of 256 cycles, drawn at random, instead of every cycle.
+    def symbols_on():
+        if symbol_threshold is None:
+            run.symbols(1)
+        else:
+            run.symbols(2, threshold=symbol_threshold)
+
     run.start(lambda r: r.configure(enable=bands, scales=(0x1400, 0x0C00, -0x0800 & 0xFFFF)))
     run.pilots(TABLE_NORMAL, shifts=[0, 3, 6, 9])
     run.traffic(bands=bands)
+    if symbol_threshold is not None:
+        symbols_on()
     run.mark(MARK_POWER_FROM)
     run.advance(20)
-    run.mark(MARK_RATE_FROM)
-    run.advance(2000)
-    run.mark(MARK_RATE_TO)
+    if symbol_threshold is None:
+        run.mark(MARK_RATE_FROM)
+        run.advance(2000)
+        run.mark(MARK_RATE_TO)
+    else:
+        run.advance(2000)
     run.until_close()
 
     # register traffic under load
@@ -802,19 +814,21 @@ def run_workload(run, bands=0xF):
             run.advance_to(close - 12)
             run.symbols(0)
             run.advance_to(close)
-            run.mark(MARK_WINDOW_LATENCY)
+            if symbol_threshold is None:
+                run.mark(MARK_WINDOW_LATENCY)
             run.advance_to(close + 30)
-            run.symbols(1)
+            symbols_on()
             # isolated symbol cycle
             run.advance(300)
             run.symbols(0)
             run.advance(20)
-            run.symbols(1)
-            run.mark(MARK_SYMBOL_LATENCY)
+            symbols_on()
+            if symbol_threshold is None:
+                run.mark(MARK_SYMBOL_LATENCY)
             run.advance(1)
             run.symbols(0)
             run.advance(20)
-            run.symbols(1)
+            symbols_on()
         run.read(JOINT_PHASE)
         run.read(ROT_CODE)
         run.until_close(40)
@@ -825,8 +839,13 @@ def run_workload(run, bands=0xF):
     run.finish()
 
 
+TWO_BAND_SYMBOL_THRESHOLD = 128
+
+
 def run_two_band(run):
-    run_workload(run, bands=0x3)
+    # With bands 2 and 3 off the lane carries half its spectrum and runs at half the symbol
+    # rate, so the equalizer delivers symbols in half the cycles.
+    run_workload(run, bands=0x3, symbol_threshold=TWO_BAND_SYMBOL_THRESHOLD)
 
 
 def run_idle(run):
@@ -1220,6 +1239,15 @@ def run_band_return(run):
     for b in range(1, 4):
         assert abs(cdr.signed(run.model.skew[b] - skews_four[b], 16)) < 200, "band return left a skew error"
 
+    # band 3's enable cleared and set again inside one window, with its valid high throughout
+    run.until_close(20)
+    run.write(CONTROL, 0x7)
+    run.advance(4)
+    run.write(CONTROL, 0xF)
+    run.closes(2, 30)
+    run.read_status_all()
+    run.hist_read(3, 0)
+
     # the pilots move, and the four tone words follow with one commit
     run.pilots(TABLE_RETUNED)
     new_tones = [tone_word(m + 2) for m in TONE_CYCLES]
@@ -1386,7 +1414,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--two-band-every-cycle", action="store_true",
+                        help="symbols in every cycle of the two-band run, for comparison of its power")
     args = parser.parse_args()
+    if args.two_band_every_cycle:
+        global TWO_BAND_SYMBOL_THRESHOLD
+        TWO_BAND_SYMBOL_THRESHOLD = None
     os.makedirs(args.out, exist_ok=True)
     write_tables(args.out)
     for name, seed, function in RUNS:

@@ -180,12 +180,21 @@ module cdr_band_correlator #(
   end
 
   // INPUT CAPTURE
-  logic       capture_clk;
-  logic [7:0] lane_sample [TAPS];
-  logic [7:0] table_address [TAPS];
-  logic [7:0] sample_q [TAPS];
-  logic [7:0] address_q [TAPS];
-  logic       count_q;
+  logic         capture_clk;
+  logic [127:0] sample_isolated;
+  logic [7:0]   lane_sample [TAPS];
+  logic [7:0]   table_address [TAPS];
+  logic [7:0]   sample_q [TAPS];
+  logic [7:0]   address_q [TAPS];
+  logic         count_q;
+
+  // The ADC may keep the sample pins switching while the band is idle or disabled, and the
+  // lane multiplexers would follow them.
+  cdr_isolate #(.WIDTH(128)) u_sample_isolate (
+    .data     (sample),
+    .enable   (capture_valid),
+    .isolated (sample_isolated)
+  );
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_lane
     logic [7:0]  candidate [2**OFFSET_WIDTH];
@@ -194,7 +203,7 @@ module cdr_band_correlator #(
     // Offsets past the legal range never occur; they repeat the last lane.
     for (genvar offset = 0; offset < 2**OFFSET_WIDTH; offset++) begin : g_candidate
       localparam int LANE = (offset > LAST_OFFSET ? LAST_OFFSET : offset) + tap * STEP;
-      assign candidate[offset] = sample[8*LANE +: 8];
+      assign candidate[offset] = sample_isolated[8*LANE +: 8];
     end
 
     assign lane_sample[tap] = candidate[lane_offset_q];

@@ -27,6 +27,8 @@ module cdr_history (
   logic [63:0] new_word;
   logic [31:0] oldest_i;
   logic [31:0] oldest_q;
+  logic [31:0] sum_next_i;
+  logic [31:0] sum_next_q;
   logic        ram_clk;
   logic        sums_clk;
 
@@ -56,8 +58,27 @@ module cdr_history (
   );
 
   // RUNNING SUMS
+  // The SRAM's read data comes late. Written as sum + new - oldest, synthesis chained two
+  // adders behind it. A carry-save stage takes the three operands, with the subtraction's +1
+  // in the free low carry bit, so only one adder follows the read data.
+  function automatic logic [31:0] add_three(
+    input logic [31:0] sum,
+    input logic [31:0] added,
+    input logic [31:0] removed
+  );
+    logic [31:0] inverted;
+    logic [31:0] save;
+    logic [31:0] carry;
+    inverted = ~removed;
+    save = sum ^ added ^ inverted;
+    carry = {(sum[30:0] & added[30:0]) | (sum[30:0] & inverted[30:0]) | (added[30:0] & inverted[30:0]), 1'b1};
+    return save + carry;
+  endfunction
+
   assign oldest_i = full ? read_data[31:0] : 32'd0;
   assign oldest_q = full ? read_data[63:32] : 32'd0;
+  assign sum_next_i = add_three(sum_i, new_word[31:0], oldest_i);
+  assign sum_next_q = add_three(sum_q, new_word[63:32], oldest_q);
 
   cdr_clock_gate u_sums_gate (
     .clk         (clk),
@@ -74,8 +95,8 @@ module cdr_history (
       fill_count <= '0;
       saturated <= 1'b0;
     end else if (store) begin
-      sum_i <= sum_i + new_word[31:0] - oldest_i;
-      sum_q <= sum_q + new_word[63:32] - oldest_q;
+      sum_i <= sum_next_i;
+      sum_q <= sum_next_q;
       write_pointer <= write_pointer + 8'd1;
       fill_count <= full ? fill_count : fill_count + 9'd1;
       saturated <= result_saturated;

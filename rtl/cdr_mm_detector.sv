@@ -59,8 +59,23 @@ module cdr_mm_detector (
 
   // SYMBOL CAPTURE
   logic         capture_clk;
+  logic [255:0] soft_isolated;
+  logic [63:0]  decision_isolated;
   logic [255:0] soft_q;
   logic [63:0]  decision_q;
+
+  // The equalizer may keep the symbol pins switching while sym_valid is low.
+  cdr_isolate #(.WIDTH(256)) u_soft_isolate (
+    .data     (sym_soft),
+    .enable   (sym_valid),
+    .isolated (soft_isolated)
+  );
+
+  cdr_isolate #(.WIDTH(64)) u_decision_isolate (
+    .data     (sym_decision),
+    .enable   (sym_valid),
+    .isolated (decision_isolated)
+  );
 
   cdr_clock_gate u_capture_gate (
     .clk         (clk),
@@ -74,8 +89,8 @@ module cdr_mm_detector (
       soft_q <= '0;
       decision_q <= '0;
     end else begin
-      soft_q <= sym_soft;
-      decision_q <= sym_decision;
+      soft_q <= soft_isolated;
+      decision_q <= decision_isolated;
     end
   end
 

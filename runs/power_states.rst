@@ -76,4 +76,33 @@ the specification does not state.
 The second layout (``closure_pass.rst``) gives the same picture: 83.3% and
 22.9%, the symbol loop at 48% of full load and the clock root at 1.11 mW.
 
-Not done: no trial of a lighter tree or of held idle inputs has been run.
+Split with leakage and pin buffers
+----------------------------------
+
+``check-power`` now gives each unit's leakage beside its power, and puts the
+port buffers (``input*``) and the hold buffers (``hold*``) that lie between an
+input pin and its first logic in rows of their own, by pin group. On the second
+layout (its SPEF and the activity of that layout's run, with symbols in every
+cycle of the two-band run) it gave, in mW:
+
+=============================  =========  =========  ========  ============
+row                            full load  two-band   idle      idle leakage
+=============================  =========  =========  ========  ============
+bands 0 to 3                   4.727      2.595      0.449     0.044
+symbol detector                4.665      4.671      0.341     0.003
+loop filter                    1.208      1.204      0.029     0.023
+clock root                     1.114      1.114      1.114     0.001
+input buffers, sample pins     0.188      0.188      0.188     0.000
+input buffers, symbol pins     0.131      0.131      0.131     0.000
+hold buffers, symbol pins      0.194      0.194      0.194     0.000
+delay estimator                0.142      0.113      0.113     0.086
+register file and its gate     0.299      0.301      0.331     0.005
+other rows                     0.279      0.279      0.080     0.002
+standard cells                 12.947     10.790     2.970     0.166
+share of full load             100%       83.3%      22.9%
+=============================  =========  =========  ========  ============
+
+The pins cost 0.51 mW in every state through their port and hold buffers. The
+attempts that followed are in ``power_clock_tree.rst``,
+``power_hold_delay_cells.rst``, ``power_isolation.rst`` and
+``power_leakage.rst``.

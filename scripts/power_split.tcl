@@ -64,6 +64,52 @@ foreach root $roots {
   }
 }
 
+# BUFFERS AT THE PINS
+# The flow names its input port buffers input* and hold repair its buffers hold*. Those on a
+# path from an input pin count to the pin's group, found by walking back through buffers to
+# the port, and hold buffers elsewhere stay with their unit.
+proc port_group {port} {
+  foreach {pattern group} {band_* "sample pins" sym_* "symbol pins" s_axi_* "register port"} {
+    if {[string match $pattern $port]} {
+      return $group
+    }
+  }
+  return "control pins"
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+foreach inst [$block getInsts] {
+  if {![regexp {^(hold|input)} [$inst getName] -> kind]} {
+    continue
+  }
+  set net [input_net $inst]
+  while {$net ne ""} {
+    if {[llength [$net getBTerms]] > 0} {
+      set port [[lindex [$net getBTerms] 0] getName]
+      dict set ::split_unit [$inst getName] "$kind buffers, [port_group $port]"
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [input_net $driver]
+  }
+}
+
 # LOGIC
 proc unit_of_cell {inst} {
   set name [$inst getName]
@@ -108,15 +154,19 @@ foreach cell [get_cells *] {
     continue
   }
   set unit [unit_of_cell $inst]
-  set power [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+  lassign [sta::instance_power $cell [sta::cmd_scene]] internal switching leakage power
   if {![dict exists $split_power $unit]} {
-    dict set split_power $unit 0.0
+    dict set split_power $unit {0.0 0.0}
   }
-  dict set split_power $unit [expr {[dict get $split_power $unit] + $power}]
+  lassign [dict get $split_power $unit] total leakage_total
+  dict set split_power $unit [list [expr {$total + $power}] [expr {$leakage_total + $leakage}]]
 }
 
+# Each line gives the unit, its power and its leakage in mW.
 set split_file [open $::env(POWER_REPORTS).units.txt w]
 foreach unit [lsort [dict keys $split_power]] {
-  puts $split_file [format "%-24s %9.4f" [string map {" " _} $unit] [expr {1000.0 * [dict get $split_power $unit]}]]
+  lassign [dict get $split_power $unit] total leakage
+  puts $split_file [format "%-32s %9.4f %9.5f" [string map {" " _} $unit] [expr {1000.0 * $total}] \
+    [expr {1000.0 * $leakage}]]
 }
 close $split_file

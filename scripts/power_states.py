@@ -240,20 +240,33 @@ def read_power(prefix, log_path):
 
     # The split by unit must add up to the cell power of the report.
     units = {}
+    leakage = {}
     for line in read_text(f"{prefix}.units.txt").splitlines():
         fields = line.split()
         try:
+            if len(fields) != 3:
+                raise ValueError
             units[fields[0]] = float(fields[1])
-        except (IndexError, ValueError):
+            leakage[fields[0]] = float(fields[2])
+        except ValueError:
             raise CheckError(f"cannot read the line \"{line}\" of {prefix}.units.txt")
     split_mw = sum(units.values())
     if abs(split_mw - (groups["Total"] - sram_mw)) > 0.001 * groups["Total"]:
         raise CheckError(f"the split by unit in {prefix}.units.txt adds up to {split_mw:.3f} mW, not to the "
                          f"{groups['Total'] - sram_mw:.3f} mW of standard cells")
+    try:
+        cell_leakage_mw = (design["Total"]["leakage"] - sum(instance["leakage"] for instance in macros)) * 1e3
+    except (KeyError, TypeError) as error:
+        raise CheckError(f"cannot read the leakage of {prefix}: {error}")
+    if abs(sum(leakage.values()) - cell_leakage_mw) > 0.001 * groups["Total"]:
+        raise CheckError(f"the leakage by unit in {prefix}.units.txt adds up to {sum(leakage.values()):.4f} mW, "
+                         f"not to the {cell_leakage_mw:.4f} mW of standard cells")
 
     total_pins = int(annotated.group(1)) + len(unannotated)
     return {
         "units_mw": units,
+        "unit_leakage_mw": leakage,
+        "leakage_mw": cell_leakage_mw,
         "annotated_pins": int(annotated.group(1)),
         "unannotated_pins": len(unannotated),
         "annotated_pct": 100.0 * int(annotated.group(1)) / max(total_pins, 1),
@@ -284,6 +297,7 @@ def main():
                         help="take the parasitics and activity of an earlier run of this check")
     parser.add_argument("--case", metavar="FOLDER", help="bad case whose activity.txt swaps the runs' activity")
     parser.add_argument("--cycles", type=int, default=WINDOW_CYCLES, help="longest power window")
+    parser.add_argument("--cases", metavar="FOLDER", help="test cases to simulate instead of the bench's own")
     arguments = parser.parse_args()
 
     start = time.time()
@@ -363,7 +377,17 @@ def main():
     missing = [state for state in simulated if state not in plusargs]
     if missing:
         raise CheckError(f"design.json has no testbench run for {', '.join(missing)}")
-    windows = {state: power_window(state, bench["data"][0], arguments.cycles) for state in simulated}
+    # The testbench reads its cases from tests/cases under the folder that it runs in.
+    cases = os.path.abspath(arguments.cases) if arguments.cases else bench["data"][0]
+    simulation_folder = None
+    if arguments.cases:
+        simulation_folder = os.path.join(work, "cases_root")
+        os.makedirs(os.path.join(simulation_folder, "tests"), exist_ok=True)
+        link = os.path.join(simulation_folder, "tests", "cases")
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(cases, link)
+    windows = {state: power_window(state, cases, arguments.cycles) for state in simulated}
 
     # LIBERTY AT TT
     folder = os.path.join(platform, "lib", "NLDM")
@@ -447,7 +471,7 @@ def main():
             log_path = os.path.join(work, f"{state}.sim.log")
             run([binary] + plusargs[state] + [f"+period_ns={period_ns}", f"+window_from={first}",
                                               f"+window_to={last}", f"+activity={activity}"],
-                log_path, SIMULATION_TIME_LIMIT)
+                log_path, SIMULATION_TIME_LIMIT, folder=simulation_folder)
             log = read_text(log_path)
             if re.search(r"^(BENCH FAIL|FAIL)", log, re.M) or not re.search(r"^BENCH PASS$", log, re.M):
                 raise CheckError(f"{state}: the testbench does not pass on the netlist, see {log_path}")
@@ -534,11 +558,16 @@ def main():
               f"{result['standard_cell_pct_of_full_load']:>11.1f}{result['annotated_pct']:>10.2f}"
               f"{100.0 - result['nets_without_parasitics_pct']:>10.2f}")
     print()
-    print(f"{'unit':<22}" + "".join(f"{state:>10}" for state in results))
+    print(f"{'unit':<34}" + "".join(f"{state:>10}" for state in results)
+          + "".join(f"{'leak_' + state[:5]:>12}" for state in results))
     for unit in sorted(set().union(*(result["units_mw"] for result in results.values()))):
-        print(f"{unit:<22}" + "".join(f"{result['units_mw'].get(unit, 0.0):>10.3f}" for result in results.values()))
-    print("units: standard-cell mW by unit; logic and buffers count to the unit of the first flop, clock gate "
-          "or SRAM that they feed, clock buffers to the gate or port of their tree")
+        print(f"{unit:<34}" + "".join(f"{result['units_mw'].get(unit, 0.0):>10.3f}" for result in results.values())
+              + "".join(f"{result['unit_leakage_mw'].get(unit, 0.0):>12.5f}" for result in results.values()))
+    print(f"{'standard cells':<34}" + "".join(f"{result['standard_cell_mw']:>10.3f}" for result in results.values())
+          + "".join(f"{result['leakage_mw']:>12.5f}" for result in results.values()))
+    print("units: standard-cell mW by unit, total and leakage; logic and buffers count to the unit of the first "
+          "flop, clock gate or SRAM that they feed, clock buffers to the gate or port of their tree, and input "
+          "and hold buffers on a path from an input pin to the pin's group")
     print()
     print(f"estimate: total_mw and sram_mw rest on the typical-only {SRAM_MASTER} view, and cells_mw takes the "
           "load and slew at the SRAM pins from it")
@@ -580,6 +609,7 @@ def main():
                       "sram_mw": f"typical-only {SRAM_MASTER} view",
                       "multiplier_mw": "zero-delay activity, glitches not counted"},
         "case": arguments.case,
+        "cases": cases,
         "states": results,
         "steps_s": {step: round(value) for step, value in steps.items()},
         "failures": list(failures),

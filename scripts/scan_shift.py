@@ -433,10 +433,11 @@ def pattern(chain, length):
     return bits
 
 
-def run(command, log_path, time_limit, environment=None):
+def run(command, log_path, time_limit, environment=None, folder=None):
     with open(log_path, "w") as log:
         try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=time_limit, env=environment)
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=time_limit, env=environment,
+                                    cwd=folder)
         except FileNotFoundError:
             raise CheckError(f"{command[0]} is not installed")
         except subprocess.TimeoutExpired:

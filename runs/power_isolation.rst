@@ -1,0 +1,82 @@
+Power attempt: isolation of the symbol and sample inputs
+========================================================
+
+With the lighter clock tree (``power_clock_tree.rst``) idle still drew 2.28 mW
+against 15% of 11.44 mW. The split of that run put 0.28 mW in the detector with
+its gates closed, 0.11 mW in each band, and 0.09 mW in the hold buffers of the
+symbol pins, all driven by the symbol and sample pins, which keep switching in
+the idle run because the block cannot assume that the equalizer or the ADCs
+hold them. The requirements' known risks name isolation controls from the
+valids.
+
+Change
+------
+
+``cdr_isolate`` ANDs a bus with its valid. The detector's 320 symbol bits are
+ANDed with ``sym_valid`` ahead of the capture registers, and each band's 128
+sample bits with the capture gate's own enable term ahead of the lane
+multiplexer. A capture register loads only with that term high or in reset,
+when it loads zero, so no result changes. The change was reviewed before its
+RTL was written (design review, input isolation, I1 to I5). Bench, coverage
+and mutants pass on it (sign-off ``--only lock,design,bench,coverage,mutants``),
+and one drawn mutant of ``cdr_isolate`` was caught by ``test=axi``.
+
+Synthesis
+---------
+
+The first synthesis with isolation (variant ``iso``) missed setup after
+placement by 109 ps, against 3 ps for the second layout, on the running sums of
+the histories:
+
+::
+
+    Startpoint: g_band[1].u_history.u_ram.u_macro
+    Endpoint: g_band[1].u_history.sum_i[31]$_SDFF_PN0_
+      239.8  239.8 ^ g_band[1].u_history.u_ram.u_macro/rd_out[7] (fakeram_256x64)
+    ...  27 cells ...
+                             -109.3   slack (VIOLATED)
+
+The RTL wrote ``sum + new - oldest``, and synthesis chained two adders behind
+the SRAM's read data. The second layout's synthesis had met that path with 9 ps
+to spare, so the margin was luck. Without the kept net in ``cdr_isolate``
+(variant ``iso_nokeep``) the path missed by 59 ps, and with the two early
+operands added first on a kept net (``iso_hist``) by 77 ps. The RTL now takes
+the three operands in one carry-save stage, with the subtraction's +1 in the
+free low carry bit, so that one adder follows the read data (specification,
+RTL freeze).
+
+Hold buffers
+------------
+
+In ``iso`` the detector's isolation merged with the capture registers' reset
+term into ``AND3x1`` gates, and hold repair placed 512 buffers between the
+symbol pins' port buffers and those gates, where they switch with the pins in
+idle (0.18 mW in the split's row ``hold buffers, symbol pins``). The hold step
+now keeps the nets from each isolated pin to its first gate out of repair
+(``ISOLATED_INPUTS``), and the delay goes behind the gate. On the same tree the
+row's buffers fell from 512 on ``sym_soft`` to none, with 2,069 hold buffers in
+all against 2,050.
+
+Power at the tree stage
+-----------------------
+
+``check-power`` at the tree stage, estimated parasitics, activity of each run
+on that stage's netlist, two-band symbols at half rate (estimates, typical-only
+SRAM view):
+
+==============================  ============  ============
+tree stage, power tree          ``tpow``      ``iso``
+==============================  ============  ============
+full load, cells                11.440 mW     11.754 mW
+detector in idle                0.283 mW      0.089 mW
+each band in idle               0.11 mW       0.06 mW
+hold buffers, symbol pins       0.094 mW      0.176 mW
+input buffers, all pins         0.32 mW       0.31 mW
+idle, cells                     2.281 mW      1.970 mW
+idle share of full load         19.9%         16.8%
+two-band load                   60.2%         59.0%
+==============================  ============  ============
+
+Isolation took the detector's idle power down by two thirds and the bands' by
+about half. The port buffers ahead of the AND gates still switch, and in ``iso``
+the hold buffers did too.

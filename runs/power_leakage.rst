@@ -1,0 +1,52 @@
+Power attempt: leakage recovery by threshold swaps
+==================================================
+
+Timing repair leaves SLVT cells wherever a path once needed them, and an SLVT
+cell leaks about ten times its LVT twin. The split with leakage
+(``power_states.rst``) gave the second layout 0.126 mW of leakage at full load
+and 0.166 mW in idle, a third of it in the delay estimator (0.08 mW of its
+0.11 mW in idle), whose CORDIC stages were repaired with SLVT cells.
+
+The ECO stage gained a leakage pass (``flow/eco.tcl``, ``ECO_PASSES`` now starts
+with ``leakage:slow``). At SS with extracted parasitics it swaps each SLVT cell
+to the LVT cell of the same size while the cell's worst setup slack stays above
+``ECO_LEAKAGE_SETUP_MARGIN_PS`` (30 ps). Slack is asked for again after each
+swap, so a path that several swaps share keeps the margin. Like the other ECO
+passes it changes masters only, so no net is routed again. The hold and setup
+passes follow it.
+
+We ran the pass on the second layout's routed database (``5_3_fillcell.odb`` of
+``base``, variant ``tleak``) and measured power with ``check-power`` on the
+result, with the second layout's SPEF and the activity of this commit's runs
+(estimates, typical-only SRAM view):
+
+::
+
+    ECO leakage at slow, before repair
+    worst slack max 1.54
+    ECO leakage at slow: 16696 SLVT cells, 3866 swapped to LVT
+    ECO leakage at slow, after repair
+    worst slack max 1.39
+
+The 16,696 SLVT masters include the fill and tap cells, which have no timing
+arc and are left as they are.
+
+================================  ============  ============
+routed second layout              as built      after swaps
+================================  ============  ============
+SLVT cells swapped to LVT         none          3,866
+setup WNS at SS                   +1.54 ps      +1.39 ps
+full load, cells                  12.947 mW     12.832 mW
+leakage at full load              0.126 mW      0.079 mW
+idle, cells                       2.970 mW      2.908 mW
+leakage in idle                   0.166 mW      0.106 mW
+idle share of full load           22.9%         22.7%
+================================  ============  ============
+
+Leakage fell by 37%, and the swapped cells' internal power fell with it, so
+full load lost 0.115 mW. At TT leakage is about 1% of full load, so the swaps
+move the idle ratio by 0.2 points only. The pass stays in the ECO stage, since
+it also brings the SLVT share down.
+
+Not done: swaps from LVT to RVT, which would need a larger margin, since an
+RVT cell is much slower at SS.
