@@ -52,6 +52,38 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Moves a gate to the buffered net up its branch whose arrival is nearest the gate's own less
+# the given lateness, and returns 1 if it moved.
+proc move_gate_up {gate late} {
+  set clock_pin [$gate findITerm CLK]
+  set wanted [expr {[pin_arrival $clock_pin] - $late}]
+  set best [$clock_pin getNet]
+  set best_error $late
+  set net $best
+  while {[set driver [clock_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set upper [clock_driver $net]
+    if {$upper eq ""} break
+    set output ""
+    foreach iterm [$upper getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set error [expr {abs([pin_arrival $output] - $wanted)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq [$clock_pin getNet]} {
+    return 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  return 1
+}
+
 # Moves each gate of a level to the buffered net up its branch whose arrival is nearest the
 # one wanted. The clock port's own net is never taken, since its wire has no buffer.
 proc balance_level {level} {
@@ -85,38 +117,41 @@ proc balance_level {level} {
       set late [expr {$late + [dict get $::env(GATE_CLOCK_ADVANCE) [$gate getName]]}]
     }
     if {$late < 10.0} continue
-    set clock_pin [$gate findITerm CLK]
-    set wanted [expr {[pin_arrival $clock_pin] - $late}]
-    set best [$clock_pin getNet]
-    set best_error $late
-    set net $best
-    while {[set driver [clock_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      set net [[$driver findITerm A] getNet]
-      set upper [clock_driver $net]
-      if {$upper eq ""} break
-      set output ""
-      foreach iterm [$upper getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set output $iterm
-        }
-      }
-      set error [expr {abs([pin_arrival $output] - $wanted)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best ne [$clock_pin getNet]} {
-      $clock_pin disconnect
-      $clock_pin connect $best
-      incr moved
-    }
+    incr moved [move_gate_up $gate $late]
   }
   puts "Clock balance, gate level $level: free flops at [format %.1f $target] ps, $moved gates moved"
 }
 
 balance_level 0
 balance_level 1
+
+# SRAMS AGAINST THEIR SUMS
+# The running sums capture the SRAM's read data. Gates are only ever moved earlier, so the
+# sums' gate can stay well ahead of the free flops, and the SRAM's lead over the free flops
+# is then no lead over its sums. Each SRAM's gate is moved further up its branch until the SRAM
+# leads the mean of its own sums registers by SRAM_CLOCK_ADVANCE_PS.
+estimate_parasitics -placement
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set prefix "[regsub {\.u_ram\.u_macro$} [$inst getName] {}].sum_"
+  set arrivals {}
+  foreach flop [$block getInsts] {
+    if {[string first $prefix [$flop getName]] == 0 && [regexp {^SDF} [[$flop getMaster] getName]]} {
+      lappend arrivals [pin_arrival [$flop findITerm CLK]]
+    }
+  }
+  set sram_pin [$inst findITerm clk]
+  set gate [lindex [clock_gates_of $sram_pin] 0]
+  if {![llength $arrivals] || $gate eq ""} {
+    error "Clock balance: no sums registers or gate found for [$inst getName]"
+  }
+  set late [expr {[pin_arrival $sram_pin] + $::env(SRAM_CLOCK_ADVANCE_PS) - [mean $arrivals]}]
+  if {$late >= 10.0} {
+    incr moved [move_gate_up $gate $late]
+  }
+}
+puts "Clock balance, SRAMs against their sums: $moved gates moved"
 
 # Buffers left without loads are removed, from the leaves up.
 set removed 1

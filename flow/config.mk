@@ -96,5 +96,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_setup.tcl
 # pass's corner is above this. The FF pass does not see setup at SS, and the setup pass after
 # it checks that.
 export ECO_HOLD_SETUP_MARGIN_PS = 250
-# The leakage pass swaps SLVT cells to LVT down to this setup slack at SS.
+# The leakage pass swaps SLVT cells to LVT down to this setup slack at SS, and LVT cells to RVT
+# down to the second.
 export ECO_LEAKAGE_SETUP_MARGIN_PS = 30
+export ECO_LEAKAGE_RVT_MARGIN_PS = 150

@@ -78,33 +78,47 @@ if {$repair eq "hold"} {
     if {!$round_swaps} break
   }
 } elseif {$repair eq "leakage"} {
-  # An SLVT cell leaks about ten times its LVT twin. Each one is swapped to LVT while its worst
-  # setup slack stays above ECO_LEAKAGE_SETUP_MARGIN_PS. Slack is asked for again after every
-  # swap, so cells further along a path see the delay that the earlier swaps added.
-  set candidates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base] && ![string match ICG* $base]} {
+  # An SLVT cell leaks about ten times its LVT twin, and an LVT cell several times its RVT
+  # twin, with more internal power too. Each SLVT cell is swapped to LVT while its worst setup
+  # slack stays above ECO_LEAKAGE_SETUP_MARGIN_PS, then each LVT cell to RVT above the larger
+  # ECO_LEAKAGE_RVT_MARGIN_PS, since RVT is much slower at SS. Slack is asked for again after
+  # every swap, so cells further along a path see the delay that the earlier swaps added.
+  # Clock buffers and gates are left alone, since a swap there would move the tree's arrivals.
+  foreach {from to margin} [list SL L $::env(ECO_LEAKAGE_SETUP_MARGIN_PS) L R $::env(ECO_LEAKAGE_RVT_MARGIN_PS)] {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp "^(.*)_ASAP7_75t_${from}\$" [[$inst getMaster] getName] -> base]} continue
+      if {[string match ICG* $base]} continue
+      set clocked 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked} continue
       lappend candidates [list $inst $base]
     }
-  }
-  foreach candidate $candidates {
-    lassign $candidate inst base
-    set cell [get_cells [$inst getName]]
-    set slack INF
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-      set pin_slack [get_property $pin slack_max]
-      if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} {
-        set slack $pin_slack
+    set pass_swaps 0
+    foreach candidate $candidates {
+      lassign $candidate inst base
+      set cell [get_cells [$inst getName]]
+      set slack INF
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set pin_slack [get_property $pin slack_max]
+        if {$pin_slack ne "INF" && ($slack eq "INF" || $pin_slack < $slack)} {
+          set slack $pin_slack
+        }
       }
+      if {$slack eq "INF" || $slack < $margin} continue
+      set master [$db findMaster ${base}_ASAP7_75t_$to]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      puts $swap_file "[$inst getName] [$master getName]"
+      incr pass_swaps
     }
-    if {$slack eq "INF" || $slack < $::env(ECO_LEAKAGE_SETUP_MARGIN_PS)} continue
-    set master [$db findMaster ${base}_ASAP7_75t_L]
-    if {$master eq "NULL"} continue
-    $inst swapMaster $master
-    puts $swap_file "[$inst getName] [$master getName]"
-    incr swapped
+    incr swapped $pass_swaps
+    puts "ECO $repair at $corner: [llength $candidates] cells of $from, $pass_swaps swapped to $to above $margin ps"
   }
-  puts "ECO $repair at $corner: [llength $candidates] SLVT cells, $swapped swapped to LVT"
 } elseif {$repair ne "setup"} {
   error "ECO $repair: only leakage, setup and hold are repaired on the routed database"
 }

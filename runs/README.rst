@@ -6,25 +6,31 @@ Each row is a flow run that decided something. Timing is at the slow corner
 clocks before the tree and placement parasitics. Cells are placed standard
 cells without the tap cells. Area is the standard-cell area.
 
-=====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
-run                    variant     stage           WNS (ps)   TNS (ps)     hold (ps) overflow  DRC     area (um2)   cells
-=====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
-two taps, speed map    ``base``    placement       -173.6     n/a          1.5       n/a       n/a     7,505        60,775
-one tap, speed map     ``ps1``     placement       -89.2      -15,172      -0.6      n/a       n/a     6,597        52,443
-one tap, delay map     ``ps1abc``  placement       +25.3      0            -1.2      n/a       n/a     6,349        54,054
-one tap, stock tree    ``route1``  tree, repair    -596.8     -95,906      -836.9    n/a       n/a     6,592        54,767
-one tap, stock tree    ``route1``  global route    n/a        n/a          n/a       0         n/a     n/a          n/a
-first full pass        ``base``    tree, repairs   -65.0      n/a          +14.9 FF  n/a       n/a     n/a          55,636
-first full pass        ``base``    global route    -70.4      -1,472       n/a       0         n/a     7,034        55,718
-first full pass        ``base``    ECO, extracted  -30.3      -108         -63.7     n/a       2       6,964        55,718
-clean checkout         ``base``    ECO, extracted  -30.3      -108         -8.5      n/a       2       6,964        55,718
-sized register gates   ``base``    tree, repairs   -24.5      n/a          n/a       n/a       n/a     n/a          n/a
-sized register gates   ``base``    global route    -40.9      -156         n/a       0         n/a     7,029        55,630
-SRAM rows apart        ``base``    placement       -2.9       -3.5         n/a       n/a       n/a     n/a          n/a
-SRAM rows apart        ``base``    tree, repairs   -13.9      n/a          n/a       n/a       n/a     n/a          n/a
-SRAM rows apart        ``base``    global route    -28.1      -89          n/a       0         n/a     7,009        n/a
-SRAM rows apart        ``base``    ECO, extracted  +1.5       0            +0.3      n/a       0       6,938        55,327
-=====================  ==========  ==============  =========  ===========  ========  ========  ======  ===========  ========
+=====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
+run                    variant         stage           WNS (ps)   TNS (ps)     hold (ps)  overflow  DRC     area (um2)   cells
+=====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
+two taps, speed map    ``base``        placement       -173.6     n/a          1.5        n/a       n/a     7,505        60,775
+one tap, speed map     ``ps1``         placement       -89.2      -15,172      -0.6       n/a       n/a     6,597        52,443
+one tap, delay map     ``ps1abc``      placement       +25.3      0            -1.2       n/a       n/a     6,349        54,054
+one tap, stock tree    ``route1``      tree, repair    -596.8     -95,906      -836.9     n/a       n/a     6,592        54,767
+one tap, stock tree    ``route1``      global route    n/a        n/a          n/a        0         n/a     n/a          n/a
+first full pass        ``base``        tree, repairs   -65.0      n/a          +14.9 FF   n/a       n/a     n/a          55,636
+first full pass        ``base``        global route    -70.4      -1,472       n/a        0         n/a     7,034        55,718
+first full pass        ``base``        ECO, extracted  -30.3      -108         -63.7      n/a       2       6,964        55,718
+clean checkout         ``base``        ECO, extracted  -30.3      -108         -8.5       n/a       2       6,964        55,718
+sized register gates   ``base``        tree, repairs   -24.5      n/a          n/a        n/a       n/a     n/a          n/a
+sized register gates   ``base``        global route    -40.9      -156         n/a        0         n/a     7,029        55,630
+SRAM rows apart        ``base``        placement       -2.9       -3.5         n/a        n/a       n/a     n/a          n/a
+SRAM rows apart        ``base``        tree, repairs   -13.9      n/a          n/a        n/a       n/a     n/a          n/a
+SRAM rows apart        ``base``        global route    -28.1      -89          n/a        0         n/a     7,009        n/a
+SRAM rows apart        ``base``        ECO, extracted  +1.5       0            +0.3       n/a       0       6,938        55,327
+power tree             ``tpow``        tree, repairs   -9.7       n/a          n/a        n/a       n/a     n/a          n/a
+isolation              ``iso``         placement       -109.3     n/a          n/a        n/a       n/a     n/a          n/a
+isolation, no keep     ``iso_nokeep``  placement       -58.7      n/a          n/a        n/a       n/a     n/a          n/a
+isolation, early sum   ``iso_hist``    placement       -76.7      n/a          n/a        n/a       n/a     n/a          n/a
+history carry-save     ``fin``         placement       -48.7      n/a          n/a        n/a       n/a     n/a          n/a
+history carry-save     ``fin``         tree, repairs   -63.6      n/a          n/a        n/a       n/a     n/a          n/a
+=====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
 ``a0663de`` passed every step in 26.6 minutes, with the renamed scan port
@@ -55,3 +61,8 @@ Records:
 * ``make signoff`` from a clean checkout (``clean_checkout.rst``)
 * Second layout: sized register gates, SRAM rows apart, hold ECO, and its
   sign-off (``closure_pass.rst``)
+* Power attempts after the second layout: a clock tree sized for power
+  (``power_clock_tree.rst``), hold repair with delay cells
+  (``power_hold_delay_cells.rst``), input isolation and the history's
+  carry-save stage (``power_isolation.rst``), leakage recovery by threshold
+  swaps (``power_leakage.rst``)

@@ -80,3 +80,45 @@ two-band load                   60.2%         59.0%
 Isolation took the detector's idle power down by two thirds and the bands' by
 about half. The port buffers ahead of the AND gates still switch, and in ``iso``
 the hold buffers did too.
+
+The variant ``fin`` has the carry-save history, the power tree and the hold
+step that keeps the pin side free (commit of this record). At its first tree
+stage:
+
+==============================  ============  ============
+tree stage                      ``iso``       ``fin``
+==============================  ============  ============
+full load, cells                11.754 mW     11.893 mW
+hold buffers, symbol pins       0.176 mW      0.021 mW
+detector in idle                0.089 mW      0.090 mW
+clock root                      0.678 mW      0.696 mW
+idle, cells                     1.970 mW      1.822 mW
+idle share of full load         16.8%         15.3%
+two-band load                   59.0%         58.7%
+leakage, full load              0.123 mW      0.116 mW
+==============================  ============  ============
+
+Idle misses 15% by 0.04 mW there. The ECO stage's leakage pass
+(``power_leakage.rst``) comes after routing.
+
+Timing of ``fin``
+-----------------
+
+The carry-save stage left the history path at -48.7 ps after placement,
+against -59 to -109 ps before, since synthesis still maps the single adder as a
+carry chain of about 24 cells. The SRAM's clock was meant to lead its sums by
+``SRAM_CLOCK_ADVANCE_PS`` (60 ps), but in band 0 it came 26 ps after them:
+
+::
+
+    band 0 sram clk 328.015778 sum reg clk 302.432068
+    band 1 sram clk 281.693268 sum reg clk 331.235565
+
+The balance moves gates only earlier and measures every group against the free
+flops, so the sums' own gate stayed 43 ps early of them, and the SRAM's lead
+over the free flops was none over its sums. ``clock_balance.tcl`` now moves
+each SRAM's gate further up its branch until the SRAM leads the mean of its own
+sums registers by the advance. The tree stage's setup after repair went from
+-63.6 ps to -28.1 ps, with the CORDIC pairs (-31.9 ps), the bands and the lane
+offset into the bands (-14.6 ps) left, 27 endpoints and -280 ps of TNS
+(estimated parasitics).
