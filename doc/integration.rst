@@ -1,74 +1,467 @@
-Integration notes
-=================
+Lafayette-CDR integration notes
+===============================
 
-These notes are for the chip team that places the eight copies of
-``lafayette_cdr``. The ports and registers are in the interface note
-(Lafayette-CDR interface), and the timing targets in the specification.
+``lafayette_cdr`` is the timing recovery and inter-band skew estimator of one
+PAM4 receiver lane, hardened flat as an ASAP7 macro. The chip places eight
+copies, one for each lane. A copy takes its lane's four band sample streams and
+the equalizer's symbols, runs from the core clock ``clk`` at 941 ps, and drives
+four 7-bit rotator codes. Its registers are reached through an AXI4-Lite slave
+on the register clock. The function, ports and registers are given in the
+specification (Lafayette-CDR specification) and the interface note
+(Lafayette-CDR interface).
 
-Clocking
---------
+These notes describe the second layout, which is flow variant ``base`` at
+commit ``f5b6743`` and ended SIGNOFF PASS. Its hand-off views were written
+from a copy of that layout's final database (flow variant ``views``). Unless a
+table names another run, a figure comes from one of these two. The present
+commit's layout is not signed off (section Not signed off).
 
-* Drive ``clk`` from the lane clock at 941 ps. It is the only clock source.
-* Drive ``reg_clk_en`` high in every second core cycle, from the same phase that
-  clocks the AXI master. The block's register clock then rises on the core edge
-  after the one that sampled ``reg_clk_en`` high. ``reg_clk_en`` must never be
-  high at two consecutive core edges.
+Outline and pins
+----------------
+
+The block is a rectangle of 118.26 x 146.88 um (17,370 um2). The core is
+113.94 x 142.56 um inside a 2.16 um margin, with a height to width ratio of
+1.2512 (``check-floorplan`` on the second layout).
+
+Pins are 0.24 um deep at the die edge and sit on the block's routing tracks.
+West and east pins are on M4, which runs horizontally, and north and south pins
+are on M5, which runs vertically. The positions below are pin centres in um
+from the south-west corner, as the abstract of the views gives them.
+
+==========================================  =====  =====  =====  ====================================
+ports                                       bits   edge   layer  position (um)
+==========================================  =====  =====  =====  ====================================
+band 0: ``band_sample[127:0]``,             129    west   M4     y 3.76 to 28.33
+``band_valid[0]``
+band 1                                      129    west   M4     y 31.55 to 56.12
+band 2                                      129    west   M4     y 59.39 to 83.96
+band 3                                      129    west   M4     y 87.18 to 111.76
+``sym_soft``, ``sym_decision``,             321    north  M5     x 5.39 to 112.91
+``sym_valid``
+``rot_code``, ``rot_valid``                 29     east   M4     y 94.86 to 105.61
+``scan_in``                                 8      south  M5     x 40.72 to 42.73
+``scan_en``, ``rst_n``, ``reg_rst_n``,      4      south  M5     x 43.02 to 43.88
+``reg_clk_en``
+``s_axi_*``                                 106    south  M5     x 44.17 to 74.70
+``clk``                                     1      south  M5     x 59.15
+``scan_out``                                8      south  M5     x 74.99 to 77.00
+==========================================  =====  =====  =====  ====================================
+
+Each band's valid is the northmost pin of its group. The symbols run west to
+east from symbol 0, each soft value beside its decision, with ``sym_valid`` in
+the middle. The AXI pins lie on both sides of ``clk``. The netlist has 993
+port bits (``make check-views``).
+
+Inside the block, signals use M2 to M7 and the supplies M8 and M9. The
+abstract obstructs M1 to M9 over the whole outline, so the chip routes nothing
+across the block and reaches every signal pin at the edge.
+
+Orientations
+------------
+
+The pin sides follow the lane's data flow. Band samples come from the ADCs on
+the west, symbols from the equalizer on the north, and the codes leave to the
+rotators on the east. A copy can be mirrored to face its lane's front end. A
+mirror keeps M4 on the west and east edges and M5 on the north and south edges,
+and the M9 straps stay vertical, so the pin layers and the grid stay valid. A
+rotation by 90 degrees would not.
+
+==============  ===========================================  =============================================  =========
+orientation     pin edges                                    M9 supply straps                               use
+==============  ===========================================  =============================================  =========
+R0 (N)          as built                                     as built                                       allowed
+MX (FS)         symbols on the south, register port, clock   unchanged, because the straps span 2.151 to    allowed
+                and scan on the north, band 0 at the north   144.729 um, symmetric in the height
+                end of the west edge
+MY (FN)         bands on the east, codes on the west, north  mirrored to x' = 118.26 - x, with VDD west of   allowed
+                and south pin order reversed                 VSS in each pair (first VDD strap at 2.10 um,
+                                                             first VSS strap at 5.30 um)
+R180 (S)        both of the above                            as for MY                                      allowed
+R90, R270       M4 pins on the north and south edges, M5     horizontal, against the direction of M9        not
+and mirrors     pins on the west and east edges                                                             allowed
+==============  ===========================================  =============================================  =========
+
+A mirrored copy changes its pin edges, so the chip must route its band, symbol
+and code buses to the edges that the chosen orientation gives. Where the
+chip's grid drops vias onto the block's straps at fixed positions, those
+positions must follow the orientation. The abstract carries no ``SYMMETRY``
+statement, so the chip's placement script sets each copy's orientation.
+
+Sign-off, DRC and LVS ran on the block in R0 only. A mirrored copy keeps every
+device and wire, and its timing and IR figures stand, but the chip's DRC must
+cover the placed copies.
+
+Supplies and IR drop
+--------------------
+
+The block's only supply pins are its M9 straps. The positions come from the
+abstract of the views, and the pitch from the power grid script.
+
+======  ======  =====  ======  =======  =======  ======================  ====================
+pin     use     layer  straps  width    pitch    first strap, west edge  y span
+======  ======  =====  ======  =======  =======  ======================  ====================
+VDD     POWER   M9     6       1.6 um   21.6 um  6.56 um                 2.151 to 144.729 um
+VSS     GROUND  M9     6       1.6 um   21.6 um  3.36 um                 2.151 to 144.729 um
+======  ======  =====  ======  =======  =======  ======================  ====================
+
+Inside, the grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M7, M8 and
+M9 straps at 21.6 um, and M5 straps at 2.7 um over the SRAMs. Because M9 is
+obstructed between the straps, the chip's grid joins them from above through
+V9.
+
+The specification allows at most 2% static IR drop per rail, with each SRAM
+counted at 3 mW. The drops of the block and of the chip's grid add, so the
+limit is shared between them. The block's figures come from sign-off's ``ir``
+check on the second layout, with each rail held ideal at its six M9 pin shapes.
+
+======  =====  ==================  ===============================
+rail    limit  block (estimate)    left for the chip's grid
+======  =====  ==================  ===============================
+VDD     2%     0.79%               1.21%
+VSS     2%     0.92%               1.08%
+======  =====  ==================  ===============================
+
+The chip's grid must therefore keep its own drop, from the supply to the M9
+pins of every copy, within 1.21% on VDD and 1.08% on VSS. For that analysis a
+copy draws 25.51 mW at TT with each SRAM at 3 mW (sign-off ``power``,
+``test=workload`` activity, estimate).
+
+Clocks and port timing
+----------------------
+
+``clk`` is the only clock. It enters at the middle of the south edge and feeds
+one tree that carries both the core clock and the register clock. ``reg_clk``
+is made inside the block by the register clock gate and has no pin.
+
+Clock arrival at the sinks, from ``check-clock`` on the final database of the
+second layout with its extracted parasitics and the ``func`` constraints:
+
+=========================================  ==========================  ==========================
+figure (ps)                                SS                          FF
+=========================================  ==========================  ==========================
+``clk`` at 3,229 flops, mean (min to max)  280.9 (259.7 to 309.6)      170.9 (155.4 to 188.0)
+``clk`` flop skew                          50.0                        32.6
+``reg_clk`` at 312 flops, mean             280.6 (257.1 to 289.7)      167.3 (153.3 to 175.0)
+(min to max)
+SRAM clock pins, mean                      238.2                       139.9
+``clk`` port registers (612), worst        27.1                        17.0
+offset from the mean
+``reg_clk`` port registers (268), worst    23.5                        14.0
+offset from the mean
+=========================================  ==========================  ==========================
+
+``check-clock`` runs at SS and FF only, so clock arrival at TT was not
+measured by it. The limit for the port registers is 30 ps from the mean at
+every corner (specification, Timing). The SRAMs are clocked ahead of the flops
+on purpose, because their read data arrives late (specification, Floorplan).
+
+The Liberty views give the clock tree path from the ``clk`` pin as follows
+(``write_timing_model`` in ``make handoff`` of ``views``):
+
+======  =====================  =====================
+corner  minimum, rise / fall   maximum, rise / fall
+======  =====================  =====================
+SS      190.8 / 201.9 ps       286.2 / 307.1 ps
+TT      145.3 / 151.0 ps       219.0 / 229.2 ps
+FF      118.9 / 122.7 ps       181.0 / 187.5 ps
+======  =====================  =====================
+
+``check-clock`` reads the ``func`` constraints, with a ``BUFx4_ASAP7_75t_R``
+driving ``clk`` and 5% OCV. The views are written without that driving cell
+and without derates, so the two tables are not directly comparable.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block's budgets count from the clock's mean arrival at its port
+registers. The written SDC names one register at that arrival as the
+reference (``-reference_pin``). When the chip clocks its own registers at
+these ports at the same arrival, it has exactly the budget below. Every
+minimum delay is 0, the inputs are driven by ``BUFx4_ASAP7_75t_R``, and the
+uncertainty is 28 ps for setup and 8 ps for hold.
+
+=============================================  ===========  ===============================================
+ports                                          clock        maximum delay in ``func``
+=============================================  ===========  ===============================================
+``band_sample``, ``band_valid``                ``clk``      330 ps input
+``sym_soft``, ``sym_decision``, ``sym_valid``  ``clk``      470 ps input
+``rot_code``, ``rot_valid``                    ``clk``      500 ps output, 20 fF load
+``s_axi_*``                                    ``reg_clk``  850 ps input and output, 10 fF load on outputs
+``reg_clk_en``, ``scan_en``, ``scan_in``       ``clk``      470.5 ps input
+``scan_out``                                   ``clk``      470.5 ps output, 10 fF load
+``rst_n``, ``reg_rst_n``                       ``clk``      470.5 ps input, 941 ps to the first synchronizer
+                                                            stage, no hold check
+=============================================  ===========  ===============================================
+
+In ``shift`` every port has 2,500 ps against the 5,000 ps period.
+
+Port timing as built
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` on ``views`` compared every arc of the three Liberty
+views with the block's own port timing on the final database. Each figure
+agreed within 0.01 ps. The worst figures over all ports, without OCV derates:
+
+======  ==================================  ============================  ============================
+corner  input setup                         input hold                    clock-to-output
+======  ==================================  ============================  ============================
+SS      527.49 ps (``s_axi_araddr[1]``)     192.14 ps (``scan_in[7]``)    544.92 ps (``rot_code[27]``)
+TT      354.66 ps (``s_axi_araddr[1]``)     148.86 ps (``scan_in[7]``)    392.88 ps (``rot_code[27]``)
+FF      259.95 ps (``s_axi_araddr[1]``)     126.31 ps (``scan_in[7]``)    314.70 ps (``rot_code[21]``)
+======  ==================================  ============================  ============================
+
+The same check set the views against the ``func`` budgets, with the clock
+arrival at the reference register taken from the block's own timing (258.2 ps
+at SS, 164.6 ps at FF). The tightest ports:
+
+======  ======  ===================  ==============================================  ========  ========
+check   corner  port                 used                                            limit     spare
+======  ======  ===================  ==============================================  ========  ========
+setup   SS      ``band_valid[2]``    330 ps input delay + 258.2 ps arrival +         913 ps    75.8 ps
+                                     249.0 ps setup = 837.2 ps
+output  SS      ``rot_code[10]``     566.8 ps clock-to-output at 20 fF + 500 ps      913 ps    104.4 ps
+                                     output delay - 258.2 ps arrival = 808.6 ps
+hold    FF      ``scan_in[7]``       126.3 ps hold + 8 ps = 134.3 ps                 164.6 ps  30.3 ps
+======  ======  ===================  ==============================================  ========  ========
+
+The limits are one core period less the setup uncertainty, and for hold the
+arrival at the reference register. The AXI ports are set against two core
+periods, as ``reg_clk`` gives them.
+
+The chip must note three limits of the views:
+
+* They carry only the maximum clock-to-output. A chip hold check on the
+  outputs uses that figure and is slightly optimistic. The minimum
+  clock-to-output was not measured.
+* They have no OCV derates, no uncertainty and no driving cell on ``clk``. The
+  chip applies its own.
+* Arcs through the SRAMs rest on the typical-only SRAM view and are estimates.
+
+Register clock and AXI port
+---------------------------
+
+The register clock is the core clock with every second pulse passed. The
+chip's clock controller sets the phase with ``reg_clk_en``:
+
+* Drive ``reg_clk_en`` high in every second core cycle, from the controller
+  that clocks the AXI master. ``reg_clk`` rises at the ``clk`` edge after the
+  one that sampled ``reg_clk_en`` high, and the master must be clocked on
+  those same edges.
+* ``reg_clk_en`` must never be high at two consecutive ``clk`` edges. The
+  testbench flags it as an error.
+* ``reg_clk_en`` is captured in ``reg_clk_en_q``, which has no reset, and the
+  register clock gate has no reset term. A core reset therefore never changes
+  the rate of ``reg_clk``.
 * Keep ``reg_clk_en`` toggling while ``reg_rst_n`` is low, or the register
   domain never sees its reset.
-* The block's port budgets count from the mean arrival of its own clock tree at
-  its port registers. Budget the chip's paths to the block against the insertion
-  delay that the block's timing view gives.
+
+At the boundary the AXI port gets ``clk`` and its phase ``reg_clk_en``, and no
+clock of its own. Inputs are sampled and outputs change only at ``reg_clk``
+edges. The block's constraints time the port against ``reg_clk`` with a period
+of 1,882 ps and 850 ps in and out.
+
+In the Liberty views ``reg_clk`` is not defined, because
+``write_timing_model`` writes arcs only against a clock port. Every AXI arc is
+against ``clk``. The chip must time the AXI port over two core periods
+(1,882 ps), for example with a setup multicycle of 2 and a hold multicycle of
+1 on every path between its AXI master and the ``s_axi_*`` pins. Timed in one
+core period, these paths would be over-constrained.
 
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous and each enters a two-stage
-synchronizer. Either can be asserted alone. Hold each low for at least three
-cycles of its own clock. After a core reset the block needs a window of
-``2^window_log2`` counted cycles before the first delay update, and 256
-windows before its running sums cover the full history.
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
+are asynchronous and active low. Each enters a two-stage synchronizer clocked
+in its own domain, whose output is that domain's synchronous reset. If edge
+*k* is the first edge of the domain's clock that samples the pin high, the
+reset is released after edge *k* + 1, and inputs captured at edge *k* + 2 and
+later are accepted.
+
+At power-up, the chip should follow the testbench's sequence:
+
+#. Start ``clk`` and the ``reg_clk_en`` pattern with both resets low. The
+   testbench holds them low for 16 core cycles.
+#. Release ``reg_rst_n``. The AXI READY outputs rise one ``reg_clk`` cycle
+   after the synchronized reset is released, and the master must wait for
+   them.
+#. Program the registers while ``rst_n`` is still low. The core loads its
+   active configuration from the registers, tone words included, in every
+   cycle of its reset, so the enabled bands are active from the release.
+#. Release ``rst_n``. The first delay update follows a window of
+   ``2^window_log2`` counted cycles, and the running sums cover the full
+   history after 256 windows.
+
+No control output is unknown in the 2,400 cycles after reset
+(``check-startup`` on the second layout). No minimum reset width is
+specified. The shortest resets that the testbench applies are 10 core cycles
+on ``rst_n`` and 6 core cycles on ``reg_rst_n``.
+
+Either reset can be asserted alone:
+
+=========================  ===============================================================
+reset                      effect
+=========================  ===============================================================
+``rst_n`` alone            The datapath, window timer, NCOs, histories, CORDIC, skews,
+                           detector, loop filter and rotator codes are cleared, and the
+                           registers keep their contents. Band samples and symbols are
+                           ignored. AXI transfers complete normally, and a ``HIST_I`` read
+                           ends with SLVERR and zero data. ``STATUS[6]`` reads 1.
+``reg_rst_n`` alone        Every register returns to its reset value, which disables every
+                           band from the next window close, and the core keeps running.
+                           Every AXI READY and VALID output is held low, and a transfer in
+                           progress is abandoned without a response.
+=========================  ===============================================================
+
+An abandoned transfer never gets a response, so the chip must reset its AXI
+master or interconnect together with ``reg_rst_n``.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high,
-at 200 MHz. The scan flops have only an inverted output, so a chain inverts the
-data at every flop. ``scan_en`` must be low in functional mode, and both reset
-pins must be held high during shift.
+Every flop is a ``SDFHx1_ASAP7_75t_R`` scan flop, 3,541 in all, in eight
+chains from ``scan_in[i]`` to ``scan_out[i]``. The flow cuts the core into
+eight vertical stripes of equal flop count, chain 0 in the west. Each chain
+climbs the west half of its stripe from south to north and comes back down the
+east half, so both ends lie near the scan pins on the south edge. No chain ends
+on a synchronizer's first stage. Each scan pin has a ``BUFx2_ASAP7_75t_L``
+port buffer.
 
-Physical
---------
+The scan flop has only an inverted output, so a bit is inverted at every flop
+that it passes. A chain of odd length inverts its data at ``scan_out``. The
+table comes from ``check-scan-shift`` on the second layout (1,338 shifts).
 
-* The block is a rectangle of about 118 x 147 um. Band sample pins are on the
-  west edge, symbol pins on the north edge, rotator codes on the east edge, and
-  the register port, clock, resets and scan on the south edge.
-* Signals use M2 to M7. The supplies VDD and VSS are M9 straps at a 21.6 um
-  pitch, which the chip grid must join on M9 or above.
-* The four SRAMs are ``fakeram_256x64`` views, which have only a typical timing
-  view. Every figure that rests on them is an estimate.
+=====  =====  ===================  ======
+chain  flops  data at scan_out     result
+=====  =====  ===================  ======
+0      442    true                 pass
+1      443    inverted             pass
+2      442    true                 pass
+3      443    inverted             pass
+4      443    inverted             pass
+5      442    true                 pass
+6      443    inverted             pass
+7      443    inverted             pass
+=====  =====  ===================  ======
+
+Shift runs at 200 MHz (5 ns) under these conditions:
+
+* ``scan_en`` is high for the whole shift. It selects the scan input of every
+  flop and is the test enable of every clock gate, so every flop is clocked by
+  ``clk`` and ``reg_clk`` follows every ``clk`` edge.
+* ``scan_en`` changes only between shift and capture, and it is timed only in
+  the ``shift`` mode at 5 ns. The tester must change it within the shift budget
+  (2,500 ps after a ``clk`` edge). In functional mode it must be low.
+* ``rst_n`` and ``reg_rst_n`` are held high and ``reg_clk_en`` low. The shift
+  simulation ran with these levels only.
+
+There is no Liberty view for the ``shift`` mode. The chip can time shift flat
+with the netlist, the SPEF and ``lafayette_cdr_shift.sdc``. The chain order is
+written by the flow to ``scan_chains.tsv`` beside the final database, and
+``make handoff`` does not copy it. We generated no test patterns.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of flow variant ``base`` to
-``build/flow/results/asap7/lafayette_cdr/base``:
+``make handoff FLOW_VARIANT=VARIANT`` writes the views from the final database
+of that variant, without rebuilding any stage (``make gds`` must run first),
+into ``build/handoff/VARIANT/``:
 
-==========================  ================================================
-file                        content
-==========================  ================================================
-``6_final.gds``             layout, with the SRAMs as their LEF abstracts
-``6_final.v``               final netlist, physical-only cells left out
-``6_final.spef``            parasitics extracted with ``rcx_patterns.rules``
-``6_final.sdc``             the ``func`` constraints as the flow ends
-``lafayette_cdr.lef``       abstract for placement and routing
-``lafayette_cdr_slow.lib``  timing model at SS, written in an SS session
-``lafayette_cdr_fast.lib``  timing model at FF, written in an FF session
-==========================  ================================================
+===========================  =======================================================================
+file                         content
+===========================  =======================================================================
+``lafayette_cdr.gds``        final layout with filler cells
+``lafayette_cdr.lef``        abstract (``write_abstract_lef -bloat_occupied_layers``)
+``lafayette_cdr.v``          final netlist, without physical-only cells
+``lafayette_cdr.spef``       parasitics of the finish step, for every corner
+``lafayette_cdr_func.sdc``   plain SDC of ``func``, written by ``write_sdc`` from the project's
+                             constraints
+``lafayette_cdr_shift.sdc``  plain SDC of ``shift``, written the same way
+``lafayette_cdr_ss.lib``     timing model at SS, 0.63 V, 100 C
+``lafayette_cdr_tt.lib``     timing model at TT, 0.70 V, 25 C
+``lafayette_cdr_ff.lib``     timing model at FF, 0.77 V, 0 C
+===========================  =======================================================================
 
-Each timing model is written with its corner alone, because with both corners
-loaded the FF model takes the SS clock latency up to the register clock gate.
-The SDC sets a driving cell on ``clk``, which ``write_timing_model`` counts into
-every arc, so hold read from the models can be optimistic by that cell's delay
-(not measured for this block). Their SRAM paths rest on the typical-only view,
-so they are estimates. The block is not
-signed off yet; the README lists what is open.
+Notes on the views:
+
+* The GDS holds no metal fill. The platform gives no fill rules, so the flow's
+  fill step copies the routed database. The SRAM instances refer to an empty
+  ``fakeram_256x64`` cell.
+* There is one SPEF, because the platform's extraction rules hold one model.
+  It serves SS, TT and FF alike.
+* The SDC files are plain. ``write_sdc`` resolves the project's variables and
+  reference registers, so the chip's STA reads them without the project's
+  procedures. Sign-off's ``func`` constraints have no ``scan_en`` multicycle,
+  and neither does the written file.
+* Each Liberty view is written in a session with its corner alone. With both
+  corners loaded, OpenSTA mixes their clock latencies, and the FF model took
+  the SS latency up to the register clock gate. The models are written against
+  ``lafayette_cdr_views.sdc``, in which ``scan_en`` is 0, ``reg_clk`` is not
+  defined and ``clk`` has no driving cell. Each file's comment marks it as an
+  estimate.
+
+``make check-views`` refuses the views unless all of these hold:
+
+* The GDS and SPEF exist and are not empty, and the netlist declares the
+  block's ports.
+* Each SDC defines ``clk`` with its mode's period and ``reg_clk`` at the
+  register clock gate (edges 1, 2 and 5 in ``func``, divided by 1 in
+  ``shift``), both propagated, with 28 ps and 8 ps of uncertainty. ``scan_en``
+  is held at 0 or 1, the resets have their maximum delay and no hold check,
+  there is no multicycle path, and every port has its mode's budget against
+  the right clock. No Tcl variable is left.
+* Each Liberty view is marked as an estimate, uses 1 ps, has its corner's
+  voltage and one pin for every port. ``clk`` carries only clock tree paths,
+  every other arc is a setup, hold or clock-to-output arc against ``clk``, and
+  no path runs from an input through to an output. Every figure is within 2 ps
+  of the block's own port timing, taken on the final database in a session of
+  that corner.
+* The SS view fits the ``func`` setup and output budgets, and the FF view the
+  hold budgets.
+* The abstract's size is the die, VDD and VSS are on M9 alone with the right
+  use, and every pin lies on its edge and on that edge's layer in the pin
+  script.
+
+On ``views`` the check ended clean. Its figures are in section Clocks and port
+timing.
+
+SRAM view
+---------
+
+The four SRAMs are ``fakeram_256x64`` macros, one history for each band, in a
+2x2 block in the south-east corner. Their view has these limits:
+
+* It has only a typical timing view, which stands in at SS, TT and FF. The
+  constraints derate it by 10%, twice the kit cells' margin. Every timing
+  figure through an SRAM, in the block's sign-off and in the Liberty views, is
+  an estimate.
+* Its power is the assumed 3 mW for each SRAM, so the power and IR drop
+  figures are estimates.
+* It has no layout. The GDS cell is empty, and sign-off's DRC and LVS took the
+  SRAMs as black boxes with their LEF pins.
+
+Not signed off
+--------------
+
+The present commit's layout is not yet signed off. Every figure in these
+notes comes from the second layout (variant ``base``, commit ``f5b6743``,
+SIGNOFF PASS) and from the hand-off views of that layout. The RTL has changed
+since for input isolation and a carry-save stage in the history sums
+(specification, RTL freeze), and that layout (variant ``fin``) has reached the
+clock tree stage only. Its views will differ in timing, so the chip must take
+new views once it is signed off.
+
+Open or not checked on the second layout:
+
+* The idle power ratio is open. The second layout drew 22.9% of full load in
+  idle against the specification's 15% (``check-power``, TT, estimate), and
+  the miss stands in ``signoff/pending``.
+* Setup at SS passes with 1.5 ps and hold at FF with 0.3 ps, so any change to
+  the layout must be signed off again.
+* ``make signoff`` has not run in one piece from a clean checkout of
+  ``f5b6743``. Its steps ran one after another.
+* The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no devices. Its DRC ran on 36 of the die's 180
+  windows, and left unjudged the 13,472 markers in 15 rules that stock blocks
+  also break.
+* Only R0 was checked, there is no shift-mode Liberty view and no minimum
+  clock-to-output, and no test patterns were generated.

@@ -350,10 +350,11 @@ of its four bands switched off. Each band carries a quarter of the lane's
 spectrum, so with two bands the lane carries half the bandwidth and runs at
 half its symbol rate, about 26 symbols per core cycle instead of 52.7. The
 equalizer hands the detector the same share of the lane's symbols as at full
-rate, so a group of 32 arrives in half the cycles. The power check also
-reports the two-band ratio with symbols in every cycle (cases generated with
-``--two-band-every-cycle``), which is the bound for an equalizer that keeps
-delivering full groups.
+rate, so a group of 32 arrives in half the cycles. The two-band ratio with
+symbols in every cycle, the bound for an equalizer that keeps delivering full
+groups, is measured by the same check on cases generated with
+``--two-band-every-cycle`` (``scripts/power_states.py --cases``), and the run
+records give it beside the settled figure.
 
 The two-band limit holds only if the four bands carry at least half of the
 full-load power, because two of them must save a quarter. The detector and the
