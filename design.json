@@ -8,6 +8,7 @@
     "rtl/cdr_sine_table.sv",
     "rtl/cdr_band_correlator.sv",
     "rtl/cdr_window_timer.sv",
+    "rtl/cdr_prefix_adder.sv",
     "rtl/cdr_history.sv",
     "rtl/cdr_history_readback.sv",
     "rtl/cdr_cordic.sv",

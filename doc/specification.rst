@@ -455,7 +455,7 @@ The core is therefore 113.9 um wide and 142.6 um tall, inside a die of
 
 The outline was locked at RTL freeze, so later RTL changes fill the same core
 (``CORE_WIDTH_UM`` in the flow settings). The input isolation and the history's
-carry-save stage (section RTL freeze) bring the standard cells to 6,009.1 um2
+carry-save stage (section RTL freeze) brought the standard cells to 6,009.1 um2
 after synthesis, and the starting utilization to 56.31% (flow variant ``fin``).
 
 .. code-block:: text
@@ -540,6 +540,10 @@ stage                  behind the SRAM read data in the running sums, and placem
                        missed setup by 59 to 109 ps on that path in three
                        syntheses (``runs/power_isolation.rst``). One carry-save
                        stage ahead of a single adder takes the read data last.
+history prefix adder   Synthesis still mapped that single adder as a carry chain of
+(``cdr_prefix_adder``) about 24 cells, and placement missed by 48.7 ps. A Sklansky
+                       prefix adder on kept nets holds the tree to five levels, and
+                       placement then met within 0.3 ps (flow variant ``pfx``).
 =====================  ==============================================================
 
 The outline stays at the freeze's size (``CORE_WIDTH_UM``), and the cells that

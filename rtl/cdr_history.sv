@@ -58,10 +58,9 @@ module cdr_history (
   );
 
   // RUNNING SUMS
-  // The SRAM's read data comes late. Written as sum + new - oldest, synthesis chained two
-  // adders behind it. A carry-save stage takes the three operands, with the subtraction's +1
-  // in the free low carry bit, so only one adder follows the read data.
-  function automatic logic [31:0] add_three(
+  // The SRAM's read data comes late. A carry-save stage takes the three operands, with the
+  // subtraction's +1 in the free low carry bit, and one prefix adder follows the read data.
+  function automatic logic [63:0] save_three(
     input logic [31:0] sum,
     input logic [31:0] added,
     input logic [31:0] removed
@@ -71,14 +70,32 @@ module cdr_history (
     logic [31:0] carry;
     inverted = ~removed;
     save = sum ^ added ^ inverted;
-    carry = {(sum[30:0] & added[30:0]) | (sum[30:0] & inverted[30:0]) | (added[30:0] & inverted[30:0]), 1'b1};
-    return save + carry;
+    carry = {(sum[30:0] & added[30:0]) | (sum[30:0] & inverted[30:0]) | (added[30:0] & inverted[30:0]),
+             1'b1};
+    return {carry, save};
   endfunction
+
+  logic [31:0] save_i;
+  logic [31:0] carry_i;
+  logic [31:0] save_q;
+  logic [31:0] carry_q;
 
   assign oldest_i = full ? read_data[31:0] : 32'd0;
   assign oldest_q = full ? read_data[63:32] : 32'd0;
-  assign sum_next_i = add_three(sum_i, new_word[31:0], oldest_i);
-  assign sum_next_q = add_three(sum_q, new_word[63:32], oldest_q);
+  assign {carry_i, save_i} = save_three(sum_i, new_word[31:0], oldest_i);
+  assign {carry_q, save_q} = save_three(sum_q, new_word[63:32], oldest_q);
+
+  cdr_prefix_adder #(.WIDTH(32)) u_adder_i (
+    .a   (save_i),
+    .b   (carry_i),
+    .sum (sum_next_i)
+  );
+
+  cdr_prefix_adder #(.WIDTH(32)) u_adder_q (
+    .a   (save_q),
+    .b   (carry_q),
+    .sum (sum_next_q)
+  );
 
   cdr_clock_gate u_sums_gate (
     .clk         (clk),

@@ -29,7 +29,11 @@ isolation              ``iso``         placement       -109.3     n/a          n
 isolation, no keep     ``iso_nokeep``  placement       -58.7      n/a          n/a        n/a       n/a     n/a          n/a
 isolation, early sum   ``iso_hist``    placement       -76.7      n/a          n/a        n/a       n/a     n/a          n/a
 history carry-save     ``fin``         placement       -48.7      n/a          n/a        n/a       n/a     n/a          n/a
-history carry-save     ``fin``         tree, repairs   -63.6      n/a          n/a        n/a       n/a     n/a          n/a
+history carry-save     ``fin``         tree, repairs   -28.1      n/a          n/a        n/a       n/a     n/a          n/a
+history carry-save     ``fin``         global route    -39.8      -439         n/a        0         n/a     n/a          n/a
+history carry-save     ``fin``         routed          n/a        n/a          n/a        n/a       0       n/a          n/a
+prefix adder           ``pfx``         placement       -0.3       n/a          n/a        n/a       n/a     n/a          n/a
+prefix adder           ``pfx``         tree, repairs   -8.6       n/a          n/a        n/a       n/a     n/a          n/a
 =====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit

@@ -122,3 +122,12 @@ sums registers by the advance. The tree stage's setup after repair went from
 -63.6 ps to -28.1 ps, with the CORDIC pairs (-31.9 ps), the bands and the lane
 offset into the bands (-14.6 ps) left, 27 endpoints and -280 ps of TNS
 (estimated parasitics).
+
+The history path was the worst left after placement, because synthesis still
+maps the single adder behind the carry-save stage as a carry chain of about 24
+cells. ``cdr_prefix_adder`` writes it as a Sklansky prefix adder whose five
+levels are kept nets, so synthesis cannot fold it back into a chain. With it
+(variant ``pfx``, otherwise the settings of ``fin``) placement met within
+0.3 ps and the tree stage ended at -8.6 ps after repair, the best tree stage of
+any layout so far. ``fin`` itself was routed for its power figures (0 router
+markers, -39.8 ps at global route), and ``pfx`` is the layout to close.
