@@ -31,9 +31,10 @@ isolation, early sum   ``iso_hist``    placement       -76.7      n/a          n
 history carry-save     ``fin``         placement       -48.7      n/a          n/a        n/a       n/a     n/a          n/a
 history carry-save     ``fin``         tree, repairs   -28.1      n/a          n/a        n/a       n/a     n/a          n/a
 history carry-save     ``fin``         global route    -39.8      -439         n/a        0         n/a     n/a          n/a
-history carry-save     ``fin``         routed          n/a        n/a          n/a        n/a       0       n/a          n/a
+history carry-save     ``fin``         ECO, routed     -28.9      n/a          n/a        n/a       0       n/a          n/a
 prefix adder           ``pfx``         placement       -0.3       n/a          n/a        n/a       n/a     n/a          n/a
 prefix adder           ``pfx``         tree, repairs   -8.6       n/a          n/a        n/a       n/a     n/a          n/a
+prefix adder           ``pfx``         global route    -24.7      -67          n/a        0         n/a     n/a          n/a
 =====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
@@ -47,7 +48,8 @@ none. The ECO rows are sign-off's: extracted parasitics, worst hold over every
 corner, and the router's markers. The first full pass is commit ``7b8db3c``,
 the clean checkout ``3751600`` with the same layout, the sized register gates
 ``baa3fe6`` on the clean checkout's placement, and the SRAM rows apart
-``f38fddb`` from the floorplan on, with the hold ECO of ``f5b6743``. Hold before the tree is not meaningful and
+``f38fddb`` from the floorplan on, with the hold ECO of ``f5b6743``. The ECO row of ``fin`` is the ECO stage's own setup pass (extracted parasitics
+at SS), since that layout was not signed off. Hold before the tree is not meaningful and
 is repaired after it. Tree rows are the repair log's WNS after the setup
 repair of ``cts_repair.tcl``.
 

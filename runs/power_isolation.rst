@@ -131,3 +131,27 @@ levels are kept nets, so synthesis cannot fold it back into a chain. With it
 0.3 ps and the tree stage ended at -8.6 ps after repair, the best tree stage of
 any layout so far. ``fin`` itself was routed for its power figures (0 router
 markers, -39.8 ps at global route), and ``pfx`` is the layout to close.
+
+Routed ``fin``
+--------------
+
+``fin`` was routed (0 router markers) and went through the ECO stage, whose
+leakage pass swapped 3,512 SLVT cells to LVT and 3,532 LVT cells to RVT. Its
+setup stayed at -28.9 ps at SS on the history path, which ``pfx`` removes, so
+it is not a layout to sign off. ``check-power`` on its final database with its
+SPEF (estimates, typical-only SRAM view):
+
+::
+
+    PASS: two-band load standard-cell power is 58.5% of full load (6.839 of 11.697 mW), within 75%
+    PASS: idle standard-cell power is 14.7% of full load (1.714 of 11.697 mW), within 15%
+    PASS: power states, three runs at TT (568 s)
+
+With the cases of ``--two-band-every-cycle`` the same database gave 81.7%
+(9.561 of 11.697 mW) for two bands with symbols in every cycle. In idle the
+clock root keeps 0.653 mW, the port buffers of the sample and symbol pins
+0.297 mW, the register file 0.184 mW and the symbol pins' hold buffers
+0.020 mW, and leakage is 0.110 mW of the 1.714 mW. Against the second layout,
+idle fell from 2.970 to 1.714 mW and full load from 12.947 to 11.697 mW.
+The margin on idle is 0.04 mW, so the figure must be measured again on the
+layout that is signed off.
