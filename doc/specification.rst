@@ -457,6 +457,10 @@ The outline was locked at RTL freeze, so later RTL changes fill the same core
 (``CORE_WIDTH_UM`` in the flow settings). The input isolation and the history's
 carry-save stage (section RTL freeze) brought the standard cells to 6,009.1 um2
 after synthesis, and the starting utilization to 56.31% (flow variant ``fin``).
+The kept prefix adders add 141.5 um2, for 6,150.6 um2 and 57.18% by the
+sizing estimate, which counts the scan swap and the taps ahead of time (variant
+``pfx``). ``check-floorplan`` measures 56.08% on that floorplan database. Since
+the outline is locked, the check fails only a core sized below 56%.
 
 .. code-block:: text
 

@@ -146,8 +146,10 @@ def check_outline(block, sized_block):
     sized = utilization(sized_block)
     placed = utilization(block)
     print(f"utilization at sizing {100 * sized:.2f}%, placed {100 * placed:.2f}%")
-    if abs(sized - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"utilization at sizing is {100 * sized:.2f}%, not {100 * UTILIZATION:.0f}%")
+    # The outline is locked since RTL freeze, and cells added after it raise the starting
+    # utilization, so only a core sized below the target fails.
+    if sized < UTILIZATION - UTILIZATION_TOLERANCE:
+        fail(f"utilization at sizing is {100 * sized:.2f}%, below {100 * UTILIZATION:.0f}%")
 
 
 def check_srams(block):
