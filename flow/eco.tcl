@@ -122,11 +122,19 @@ if {$repair eq "hold"} {
 } elseif {$repair ne "setup"} {
   error "ECO $repair: only leakage, setup and hold are repaired on the routed database"
 }
+# The capture flop of a failing path is swapped too, since its setup time falls with its
+# threshold voltage (31.7 to 20.5 ps for SDFHx2 at SS). Launch flops are left alone, because a
+# faster clock-to-output would shorten every hold path from them after the hold passes ran.
 for {set round 0} {$repair eq "setup" && $round < 20} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 4 -slack_max 0]
   if {![llength $paths]} break
   set round_swaps 0
   foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set capture ""
+    if {![get_property $endpoint is_port]} {
+      set capture [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+    }
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} continue
@@ -134,7 +142,8 @@ for {set round 0} {$repair eq "setup" && $round < 20} {incr round} {
       if {$inst eq "NULL"} continue
       set master_name [[$inst getMaster] getName]
       if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master_name -> base]} continue
-      if {[regexp {^(SDF|DFF|ICG)} $base]} continue
+      if {[regexp {^ICG} $base]} continue
+      if {[regexp {^(SDF|DFF)} $base] && $inst ne $capture} continue
       set faster [$db findMaster ${base}_ASAP7_75t_SL]
       if {$faster eq "NULL"} continue
       $inst swapMaster $faster
