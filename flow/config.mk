@@ -100,3 +100,8 @@ export ECO_HOLD_SETUP_MARGIN_PS = 250
 # down to the second.
 export ECO_LEAKAGE_SETUP_MARGIN_PS = 30
 export ECO_LEAKAGE_RVT_MARGIN_PS = 150
+# The clock pass brings every port register within this of its clock's mean at SS, 1 ps inside
+# the 30 ps that the specification allows at every corner. The pass sees the same extraction as
+# the final database. The detector's 350 capture registers sit about 25 ps early at SS, so a
+# wider margin would slow most of their tree and cost setup (-14.4 ps with 25 ps).
+export ECO_PORT_SKEW_PS = 29

@@ -88,10 +88,10 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.di
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # The ECO stage runs its passes in turn on the routed database, each with one corner and
-# extracted parasitics. It swaps threshold voltages only, so no net is routed again: SLVT cells
-# with setup slack to LVT for leakage, hold at FF and SS by slower cells, then setup at SS by
-# faster ones.
-ECO_PASSES = leakage:slow hold:fast hold:slow setup:slow
+# extracted parasitics. It swaps threshold voltages only, so no net is routed again: clock cells
+# to bring port registers near their clock's mean, SLVT cells with setup slack to LVT for
+# leakage, hold at FF and SS by slower cells, then setup at SS by faster ones.
+ECO_PASSES = clock:slow leakage:slow hold:fast hold:slow setup:slow
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.digest
 	@input=5_3_fillcell.odb; \
