@@ -41,8 +41,9 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-// LARGER DRIVES
-// The flow sizes up the gates at the top of the register clock tree. They share the ICGx1 logic.
+// LARGER DRIVES AND OTHER THRESHOLDS
+// The flow sizes up the gates at the top of the register clock tree, and the ECO stage's clock
+// pass may swap a gate to LVT or SLVT. They all share the ICGx1 logic.
 module ICGx2_ASAP7_75t_R (
   input  CLK,
   input  ENA,
@@ -55,6 +56,72 @@ module ICGx2_ASAP7_75t_R (
 endmodule
 
 module ICGx4_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx1_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx1_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx2_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx2_ASAP7_75t_SL (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx4_ASAP7_75t_L (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  ICGx1_ASAP7_75t_R u_gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+
+endmodule
+
+module ICGx4_ASAP7_75t_SL (
   input  CLK,
   input  ENA,
   input  SE,
