@@ -8,25 +8,25 @@ gives are not repeated here.
 Ports
 -----
 
-=================  ====  =====  =====  ==========  =============================================
-port               dir   width  edge   clock       function
-=================  ====  =====  =====  ==========  =============================================
-``clk``            in    1      south              core clock, 941 ps
-``rst_n``          in    1      south  async       core reset, active low
-``reg_rst_n``      in    1      south  async       register reset, active low
-``reg_clk_en``     in    1      south  ``clk``     register clock phase, high every second cycle
-``band_sample``    in    512    west   ``clk``     band *b*, lane *k* at ``[128*b + 8*k +: 8]``
-``band_valid``     in    4      west   ``clk``     one valid per band
-``sym_soft``       in    256    north  ``clk``     symbol *n* at ``[8*n +: 8]``, n = 0 oldest
-``sym_decision``   in    64     north  ``clk``     symbol *n* at ``[2*n +: 2]``
-``sym_valid``      in    1      north  ``clk``     all 32 symbols valid
-``rot_code``       out   28     east   ``clk``     code *b* at ``[7*b +: 7]``
-``rot_valid``      out   1      east   ``clk``     codes updated in this cycle
-``s_axi_*``        both  106    south  ``reg_clk`` AXI4-Lite slave, 12-bit address, 32-bit data
-``scan_en``        in    1      south  ``clk``     scan shift enable, low in functional mode
-``scan_in``        in    8      south  ``clk``     scan chain inputs
-``scan_out``       out   8      south  ``clk``     scan chain outputs
-=================  ====  =====  =====  ==========  =============================================
+=================  ====  =====  =====  ===========  =============================================
+port               dir   width  edge   clock        function
+=================  ====  =====  =====  ===========  =============================================
+``clk``            in    1      south               core clock, 941 ps
+``rst_n``          in    1      south  async        core reset, active low
+``reg_rst_n``      in    1      south  async        register reset, active low
+``reg_clk_en``     in    1      south  ``clk``      register clock phase, high every second cycle
+``band_sample``    in    512    west   ``clk``      band *b*, lane *k* at ``[128*b + 8*k +: 8]``
+``band_valid``     in    4      west   ``clk``      one valid per band
+``sym_soft``       in    256    north  ``clk``      symbol *n* at ``[8*n +: 8]``, n = 0 oldest
+``sym_decision``   in    64     north  ``clk``      symbol *n* at ``[2*n +: 2]``
+``sym_valid``      in    1      north  ``clk``      all 32 symbols valid
+``rot_code``       out   28     east   ``clk``      code *b* at ``[7*b +: 7]``
+``rot_valid``      out   1      east   ``clk``      codes updated in this cycle
+``s_axi_*``        both  106    south  ``reg_clk``  AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``        in    1      south  ``clk``      scan shift enable, low in functional mode
+``scan_in``        in    8      south  ``clk``      scan chain inputs
+``scan_out``       out   8      south  ``clk``      scan chain outputs
+=================  ====  =====  =====  ===========  =============================================
 
 The AXI4-Lite port has ``awaddr``, ``awvalid``, ``awready``, ``wdata``,
 ``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``,

@@ -20,14 +20,14 @@ that the testbench checks.
 Names
 -----
 
-============================  ==============================================
-item                          name
-============================  ==============================================
-top module and sign-off level ``lafayette_cdr``, hardened flat
-clocks (SDC)                  ``clk`` (core), ``reg_clk`` (register clock)
-modes                         ``func``, ``shift``
-sizing parameter              ``PILOT_SAMPLES``, taps per band, 1 to 4, set to 1
-============================  ==============================================
+=============================  ==============================================
+item                           name
+=============================  ==============================================
+top module and sign-off level  ``lafayette_cdr``, hardened flat
+clocks (SDC)                   ``clk`` (core), ``reg_clk`` (register clock)
+modes                          ``func``, ``shift``
+sizing parameter               ``PILOT_SAMPLES``, taps per band, 1 to 4, set to 1
+=============================  ==============================================
 
 We harden one level. The only traffic between units at full rate is inside the
 datapath, and a partition would add boundary budgets and a split IR budget.
@@ -277,13 +277,13 @@ pins to the cycle in which the result is at the pins, so they equal the number
 of register stages between them. The sums below are fixed, and the reference
 model uses them.
 
-============================  ====================================================================  =====  =====
-path                          stages                                                                cycles limit
-============================  ====================================================================  =====  =====
-symbols to codes              capture, terms, sum tree 2, loop filter 2, joint phase, target, code  9      12
-last window sample to codes   capture, operands, products, accumulate, close, running sums,         24     32
+============================  ====================================================================  ======  =====
+path                          stages                                                                cycles  limit
+============================  ====================================================================  ======  =====
+symbols to codes              capture, terms, sum tree 2, loop filter 2, joint phase, target, code  9       12
+last window sample to codes   capture, operands, products, accumulate, close, running sums,         24      32
                               CORDIC 10 and 3 for band 3, difference, scale 2, target, code
-============================  ====================================================================  =====  =====
+============================  ====================================================================  ======  =====
 
 In detail, with the last counted sample at the pins in cycle *L*, its capture
 register is loaded at the end of cycle *L*. The accumulators hold the full
@@ -414,12 +414,12 @@ tables and lane multiplexers. Trial synthesis and placement of the full design
 gave these counts (flow variants ``ps1`` and ``base``, synthesis at the SS
 corner, placement with timing repair):
 
-==============  ================  ==============  ====================
+==============  =================  ==============  ====================
 taps per band   synthesized cells  flops           placed cells
-==============  ================  ==============  ====================
-1               48,702            3,541           about 52,400
-2               54,875            3,905           about 60,800
-==============  ================  ==============  ====================
+==============  =================  ==============  ====================
+1               48,702             3,541           about 52,400
+2               54,875             3,905           about 60,800
+==============  =================  ==============  ====================
 
 Placed cells exclude the 2,400 tap cells. One tap per band is the smallest
 design that keeps the full function, so ``PILOT_SAMPLES`` is 1. Each window then
@@ -505,6 +505,12 @@ the outline is locked, the check fails only a core sized below 56%.
   core period, where OCV on the unshared branches costs about 25 ps. The
   register clock gate is an ICGx4 and the register file's gates are ICGx2,
   which shortens that branch.
+* The tree stage moves gates in steps of a whole tree buffer (40 to 55 ps at
+  SS) and judges them on placement estimates. The ECO stage's first pass
+  therefore measures every port register on the routed database at SS and
+  swaps the threshold voltage of its gate or leaf buffer, footprint for
+  footprint, until each lies within 29 ps of its clock's mean. On the final
+  layout it swapped one gate and five leaf buffers.
 
 Scan
 ----
@@ -531,24 +537,24 @@ change either (``runs/power_states.rst``).
 After freeze, an RTL change needs a reason from a report, a review or a failing
 test, and it is listed here with that reason.
 
-=====================  ==============================================================
-change                 reason
-=====================  ==============================================================
-input isolation        The power split of the idle run showed the symbol and sample
-(``cdr_isolate``)      pins driving the detector's hold buffers and capture inputs
-                       and the bands' lane multiplexers while every valid was low
-                       (``runs/power_isolation.rst``). The change was reviewed
-                       before its RTL was written (design review, input isolation).
-history carry-save     With the isolation in place, synthesis chained two adders
-stage                  behind the SRAM read data in the running sums, and placement
-                       missed setup by 59 to 109 ps on that path in three
-                       syntheses (``runs/power_isolation.rst``). One carry-save
-                       stage ahead of a single adder takes the read data last.
-history prefix adder   Synthesis still mapped that single adder as a carry chain of
-(``cdr_prefix_adder``) about 24 cells, and placement missed by 48.7 ps. A Sklansky
-                       prefix adder on kept nets holds the tree to five levels, and
-                       placement then met within 0.3 ps (flow variant ``pfx``).
-=====================  ==============================================================
+======================  ==============================================================
+change                  reason
+======================  ==============================================================
+input isolation         The power split of the idle run showed the symbol and sample
+(``cdr_isolate``)       pins driving the detector's hold buffers and capture inputs
+                        and the bands' lane multiplexers while every valid was low
+                        (``runs/power_isolation.rst``). The change was reviewed
+                        before its RTL was written (design review, input isolation).
+history carry-save      With the isolation in place, synthesis chained two adders
+stage                   behind the SRAM read data in the running sums, and placement
+                        missed setup by 59 to 109 ps on that path in three
+                        syntheses (``runs/power_isolation.rst``). One carry-save
+                        stage ahead of a single adder takes the read data last.
+history prefix adder    Synthesis still mapped that single adder as a carry chain of
+(``cdr_prefix_adder``)  about 24 cells, and placement missed by 48.7 ps. A Sklansky
+                        prefix adder on kept nets holds the tree to five levels, and
+                        placement then met within 0.3 ps (flow variant ``pfx``).
+======================  ==============================================================
 
 The outline stays at the freeze's size (``CORE_WIDTH_UM``), and the cells that
 a change adds raise the starting utilization (section Floorplan).

@@ -31,21 +31,21 @@ Power, IR drop and parasitics now pass, and fail only because their rows in
 renamed buffers every net has parasitics, and the hold misses at the scan
 inputs shrank from -63.7 ps to -6.9 ps.
 
-=============================  ============================================  =========
-item                           figure                                        status
-=============================  ============================================  =========
-power at TT, ``test=workload`` 25.68 mW, of which SRAMs 12.61 mW (estimate)  measured
-IR drop, VDD and VSS           0.79% and 0.90% (estimate)                    pass
-setup at SS                    -30.3 ps, 5 endpoints, ``kp`` and ``ki`` to   open
-                               the loop filter
-hold at SS                     -6.9 ps, 2 endpoints, ``scan_in[7]`` to a     open
-                               chain's first SI
-hold at TT and FF              -7.3 and -8.5 ps, 2 and 7 endpoints, shift    open
-                               paths between register file tone words
-routing                        2 M4 spacing markers at the SRAMs of bands    open
-                               0 and 1
-DRC, LVS, clocks, equivalence  pass                                          pass
-=============================  ============================================  =========
+==============================  ============================================  =========
+item                            figure                                        status
+==============================  ============================================  =========
+power at TT, ``test=workload``  25.68 mW, of which SRAMs 12.61 mW (estimate)  measured
+IR drop, VDD and VSS            0.79% and 0.90% (estimate)                    pass
+setup at SS                     -30.3 ps, 5 endpoints, ``kp`` and ``ki`` to   open
+                                the loop filter
+hold at SS                      -6.9 ps, 2 endpoints, ``scan_in[7]`` to a     open
+                                chain's first SI
+hold at TT and FF               -7.3 and -8.5 ps, 2 and 7 endpoints, shift    open
+                                paths between register file tone words
+routing                         2 M4 spacing markers at the SRAMs of bands    open
+                                0 and 1
+DRC, LVS, clocks, equivalence   pass                                          pass
+==============================  ============================================  =========
 
 The power and IR figures rest on the typical-only SRAM view and on 3 mW for
 each SRAM, so they are estimates. The worst points of both rails are at the

@@ -35,7 +35,9 @@ into them::
 
     final |  1 | 3805 | 282 | 28 | 384 | +0.6% | -263.580 | -26799.6 | ... | u_loop_filter.integral_q[23]/D
     final |  0 |   31 |   0 |    |     | +3.1% | -591.251 | -250918.594 | u_regfile.wdata_q[18]/SI
-    [WARNING RSZ-0064] Unable to repair all hold checks within margin. Global routing of the same database had no overflow on any
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Global routing of the same database had no overflow on any
 layer (17.3% of the resources used, 303,856 um of wire).
 
 Cause: the gated branches arrive far from the free ones. The gates sit on their

@@ -65,20 +65,20 @@ without ``--record``, ended::
 The rows left in ``signoff/pending`` are the project's own: the power ratios
 and the looser cell count of the locked limits.
 
-=============================  ====================================  ===================================
-item                           first layout (clean checkout)         second layout (``f5b6743``)
-=============================  ====================================  ===================================
-setup at SS                    -30.3 ps, 5 endpoints                 +1.5 ps
-hold at SS, TT, FF             -6.9, -7.3, -8.5 ps                   +5.3, +4.1, +0.3 ps
-setup at TT                    +187.3 ps                             +183.7 ps
-router markers                 2 (M4 spacing)                        0
-DRC, LVS                       pass                                  pass
-IR drop, VDD and VSS           0.79%, 0.90% (estimates)              0.79%, 0.92% (estimates)
-power at TT, ``test=workload`` 25.68 mW (estimate)                   25.51 mW (estimate)
-placed cells, cell area        55,718, 6,964 um2                     55,327, 6,938 um2
-utilization, routed            60.60%                                60.44%
-clock skew, port skew (SS)     58.1 ps, 31.7 ps                      50.0 ps, 27.1 ps
-=============================  ====================================  ===================================
+==============================  ====================================  ===================================
+item                            first layout (clean checkout)         second layout (``f5b6743``)
+==============================  ====================================  ===================================
+setup at SS                     -30.3 ps, 5 endpoints                 +1.5 ps
+hold at SS, TT, FF              -6.9, -7.3, -8.5 ps                   +5.3, +4.1, +0.3 ps
+setup at TT                     +187.3 ps                             +183.7 ps
+router markers                  2 (M4 spacing)                        0
+DRC, LVS                        pass                                  pass
+IR drop, VDD and VSS            0.79%, 0.90% (estimates)              0.79%, 0.92% (estimates)
+power at TT, ``test=workload``  25.68 mW (estimate)                   25.51 mW (estimate)
+placed cells, cell area         55,718, 6,964 um2                     55,327, 6,938 um2
+utilization, routed             60.60%                                60.44%
+clock skew, port skew (SS)      58.1 ps, 31.7 ps                      50.0 ps, 27.1 ps
+==============================  ====================================  ===================================
 
 Power and IR drop rest on the typical-only SRAM view and on 3 mW for each
 SRAM, so they are estimates. Setup and hold at FF pass with little margin

@@ -11,9 +11,9 @@ on.
 Stages
 ------
 
-=====================  ==========  =========  ==========  =========  ========  =====  =========
-stage                  WNS (ps)    TNS (ps)   hold (ps)   overflow   DRC       cells  time
-=====================  ==========  =========  ==========  =========  ========  =====  =========
+=====================  ==========  =========  ==========  =========  ========  ======  =========
+stage                  WNS (ps)    TNS (ps)   hold (ps)   overflow   DRC       cells   time
+=====================  ==========  =========  ==========  =========  ========  ======  =========
 synthesis              n/a         n/a        n/a         n/a        n/a       48,698  4 min
 placement, repair      -3.4        -5.4       n/a         n/a        n/a       54,788  16 min
 tree, setup repair     -65.0       n/a        n/a         n/a        n/a       55,536  11 min
@@ -22,7 +22,7 @@ global route, repair   -70.4       -1,472     n/a         0          n/a       5
 detailed route         -32.9       -124       -59.5       n/a        2         58,149  62 min
 ECO (threshold swaps)  -30.3       -108       -59.5       n/a        2         58,149  6 min
 finish and GDS         n/a         n/a        n/a         n/a        n/a       58,149  9 min
-=====================  ==========  =========  ==========  =========  ========  =====  =========
+=====================  ==========  =========  ==========  =========  ========  ======  =========
 
 Cells count every standard cell with taps. Detailed route and the ECO are
 timed on extracted parasitics (``rcx_patterns.rules``) at the slow corner
