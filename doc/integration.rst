@@ -10,18 +10,17 @@ on the register clock. The function, ports and registers are given in the
 specification (Lafayette-CDR specification) and the interface note
 (Lafayette-CDR interface).
 
-These notes describe the second layout, which is flow variant ``base`` at
-commit ``f5b6743`` and ended SIGNOFF PASS. Its hand-off views were written
-from a copy of that layout's final database (flow variant ``views``). Unless a
-table names another run, a figure comes from one of these two. The present
-commit's layout is not signed off (section Not signed off).
+These notes describe release 1.0, whose layout was built and signed off by
+``make signoff`` from a clean clone of commit ``0f30c0e`` (SIGNOFF PASS). That
+run also wrote the hand-off views and ran the project's checks on the final
+database. Unless a table names another run, a figure comes from it.
 
 Outline and pins
 ----------------
 
 The block is a rectangle of 118.26 x 146.88 um (17,370 um2). The core is
 113.94 x 142.56 um inside a 2.16 um margin, with a height to width ratio of
-1.2512 (``check-floorplan`` on the second layout).
+1.2512 (``check-floorplan``).
 
 Pins are 0.24 um deep at the die edge and sit on the block's routing tracks.
 West and east pins are on M4, which runs horizontally, and north and south pins
@@ -112,19 +111,20 @@ V9.
 The specification allows at most 2% static IR drop per rail, with each SRAM
 counted at 3 mW. The drops of the block and of the chip's grid add, so the
 limit is shared between them. The block's figures come from sign-off's ``ir``
-check on the second layout, with each rail held ideal at its six M9 pin shapes.
+check, with each rail held ideal at its six M9 pin shapes.
 
 ======  =====  ==================  ===============================
 rail    limit  block (estimate)    left for the chip's grid
 ======  =====  ==================  ===============================
-VDD     2%     0.79%               1.21%
-VSS     2%     0.92%               1.08%
+VDD     2%     0.72%               1.28%
+VSS     2%     0.73%               1.27%
 ======  =====  ==================  ===============================
 
 The chip's grid must therefore keep its own drop, from the supply to the M9
-pins of every copy, within 1.21% on VDD and 1.08% on VSS. For that analysis a
-copy draws 25.51 mW at TT with each SRAM at 3 mW (sign-off ``power``,
-``test=workload`` activity, estimate).
+pins of every copy, within 1.28% on VDD and 1.27% on VSS. For that analysis a
+copy draws 23.93 mW at TT with each SRAM at 3 mW (sign-off ``power``,
+``test=workload`` activity, estimate). The worst points are the band 0 SRAM
+on VDD and a detector capture clock buffer near the north edge on VSS.
 
 Clocks and port timing
 ----------------------
@@ -133,37 +133,40 @@ Clocks and port timing
 one tree that carries both the core clock and the register clock. ``reg_clk``
 is made inside the block by the register clock gate and has no pin.
 
-Clock arrival at the sinks, from ``check-clock`` on the final database of the
-second layout with its extracted parasitics and the ``func`` constraints:
+Clock arrival at the sinks, from ``check-clock`` on the final database with
+its extracted parasitics and the ``func`` constraints:
 
 =========================================  ==========================  ==========================
 figure (ps)                                SS                          FF
 =========================================  ==========================  ==========================
-``clk`` at 3,229 flops, mean (min to max)  280.9 (259.7 to 309.6)      170.9 (155.4 to 188.0)
-``clk`` flop skew                          50.0                        32.6
-``reg_clk`` at 312 flops, mean             280.6 (257.1 to 289.7)      167.3 (153.3 to 175.0)
+``clk`` at 3,229 flops, mean (min to max)  287.5 (259.0 to 338.5)      162.9 (146.8 to 189.5)
+``clk`` flop skew                          79.6                        42.7
+``reg_clk`` at 312 flops, mean             294.9 (266.3 to 302.1)      168.4 (152.1 to 174.9)
 (min to max)
-SRAM clock pins, mean                      238.2                       139.9
-``clk`` port registers (612), worst        27.1                        17.0
+SRAM clock pins, mean                      224.2                       124.1
+``clk`` port registers (611), worst        28.6                        18.0
 offset from the mean
-``reg_clk`` port registers (268), worst    23.5                        14.0
+``reg_clk`` port registers (268), worst    28.6                        16.3
 offset from the mean
 =========================================  ==========================  ==========================
 
 ``check-clock`` runs at SS and FF only, so clock arrival at TT was not
 measured by it. The limit for the port registers is 30 ps from the mean at
-every corner (specification, Timing). The SRAMs are clocked ahead of the flops
-on purpose, because their read data arrives late (specification, Floorplan).
+every corner (specification, Timing). The ECO stage's clock pass brings the
+port registers within 29 ps at SS (specification, Floorplan). The SRAMs are
+clocked ahead of the flops on purpose, because their read data arrives late.
+The flop skew is wider than the port registers' spread, because the groups
+away from the ports are balanced only to a whole tree buffer.
 
 The Liberty views give the clock tree path from the ``clk`` pin as follows
-(``write_timing_model`` in ``make handoff`` of ``views``):
+(``write_timing_model`` in ``make handoff``):
 
 ======  =====================  =====================
 corner  minimum, rise / fall   maximum, rise / fall
 ======  =====================  =====================
-SS      190.8 / 201.9 ps       286.2 / 307.1 ps
-TT      145.3 / 151.0 ps       219.0 / 229.2 ps
-FF      118.9 / 122.7 ps       181.0 / 187.5 ps
+SS      162.9 / 166.4 ps       320.2 / 340.0 ps
+TT      119.2 / 120.8 ps       232.3 / 243.1 ps
+FF      93.9 / 94.9 ps         184.0 / 190.5 ps
 ======  =====================  =====================
 
 ``check-clock`` reads the ``func`` constraints, with a ``BUFx4_ASAP7_75t_R``
@@ -198,30 +201,30 @@ In ``shift`` every port has 2,500 ps against the 5,000 ps period.
 Port timing as built
 ~~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` on ``views`` compared every arc of the three Liberty
-views with the block's own port timing on the final database. Each figure
-agreed within 0.01 ps. The worst figures over all ports, without OCV derates:
+``make check-views`` compared every arc of the three Liberty views with the
+block's own port timing on the final database. Each figure agreed within
+0.01 ps. The worst figures over all ports, without OCV derates:
 
-======  ==================================  ============================  ============================
-corner  input setup                         input hold                    clock-to-output
-======  ==================================  ============================  ============================
-SS      527.49 ps (``s_axi_araddr[1]``)     192.14 ps (``scan_in[7]``)    544.92 ps (``rot_code[27]``)
-TT      354.66 ps (``s_axi_araddr[1]``)     148.86 ps (``scan_in[7]``)    392.88 ps (``rot_code[27]``)
-FF      259.95 ps (``s_axi_araddr[1]``)     126.31 ps (``scan_in[7]``)    314.70 ps (``rot_code[21]``)
-======  ==================================  ============================  ============================
+======  ==================================  =================================  ============================
+corner  input setup                         input hold                         clock-to-output
+======  ==================================  =================================  ============================
+SS      558.95 ps (``s_axi_araddr[1]``)     185.10 ps (``s_axi_awaddr[5]``)    540.01 ps (``rot_code[1]``)
+TT      377.12 ps (``s_axi_araddr[1]``)     145.82 ps (``s_axi_awaddr[5]``)    381.39 ps (``rot_code[1]``)
+FF      274.80 ps (``s_axi_araddr[1]``)     118.80 ps (``s_axi_awaddr[5]``)    298.50 ps (``rot_code[10]``)
+======  ==================================  =================================  ============================
 
 The same check set the views against the ``func`` budgets, with the clock
-arrival at the reference register taken from the block's own timing (258.2 ps
-at SS, 164.6 ps at FF). The tightest ports:
+arrival at the reference register taken from the block's own timing (268.5 ps
+at SS, 162.0 ps at FF). The tightest ports:
 
 ======  ======  ===================  ==============================================  ========  ========
 check   corner  port                 used                                            limit     spare
 ======  ======  ===================  ==============================================  ========  ========
-setup   SS      ``band_valid[2]``    330 ps input delay + 258.2 ps arrival +         913 ps    75.8 ps
-                                     249.0 ps setup = 837.2 ps
-output  SS      ``rot_code[10]``     566.8 ps clock-to-output at 20 fF + 500 ps      913 ps    104.4 ps
-                                     output delay - 258.2 ps arrival = 808.6 ps
-hold    FF      ``scan_in[7]``       126.3 ps hold + 8 ps = 134.3 ps                 164.6 ps  30.3 ps
+setup   SS      ``sym_valid``        470 ps input delay + 268.5 ps arrival +         913 ps    42.4 ps
+                                     132.1 ps setup = 870.6 ps
+output  SS      ``rot_code[1]``      574.7 ps clock-to-output at 20 fF + 500 ps      913 ps    106.7 ps
+                                     output delay - 268.5 ps arrival = 806.3 ps
+hold    FF      ``s_axi_awaddr[5]``  118.8 ps hold + 8 ps = 126.8 ps                 162.0 ps  35.2 ps
 ======  ======  ===================  ==============================================  ========  ========
 
 The limits are one core period less the setup uncertainty, and for hold the
@@ -292,7 +295,7 @@ At power-up, the chip should follow the testbench's sequence:
    history after 256 windows.
 
 No control output is unknown in the 2,400 cycles after reset
-(``check-startup`` on the second layout). No minimum reset width is
+(``check-startup``). No minimum reset width is
 specified. The shortest resets that the testbench applies are 10 core cycles
 on ``rst_n`` and 6 core cycles on ``reg_rst_n``.
 
@@ -318,7 +321,9 @@ master or interconnect together with ``reg_rst_n``.
 Scan
 ----
 
-Every flop is a ``SDFHx1_ASAP7_75t_R`` scan flop, 3,541 in all, in eight
+Every flop is an ``SDFH`` scan flop, 3,541 in all, swapped in as
+``SDFHx1_ASAP7_75t_R`` and later resized or given another threshold voltage by
+repair and the ECO stage. They lie in eight
 chains from ``scan_in[i]`` to ``scan_out[i]``. The flow cuts the core into
 eight vertical stripes of equal flop count, chain 0 in the west. Each chain
 climbs the west half of its stripe from south to north and comes back down the
@@ -328,7 +333,7 @@ port buffer.
 
 The scan flop has only an inverted output, so a bit is inverted at every flop
 that it passes. A chain of odd length inverts its data at ``scan_out``. The
-table comes from ``check-scan-shift`` on the second layout (1,338 shifts).
+table comes from ``check-scan-shift`` on the final database (1,338 shifts).
 
 =====  =====  ===================  ======
 chain  flops  data at scan_out     result
@@ -421,8 +426,30 @@ Notes on the views:
   use, and every pin lies on its edge and on that edge's layer in the pin
   script.
 
-On ``views`` the check ended clean. Its figures are in section Clocks and port
-timing.
+On the final layout the check ended clean. Its figures are in section Clocks
+and port timing.
+
+Power
+-----
+
+Power at TT on the final layout, each run with its own activity
+(``check-power``). Standard-cell figures include leakage. The SRAMs are
+counted at 3 mW each, as the specification counts them for IR drop.
+
+==============  ============  ===========  =============  ==========  ==================
+run             std cells     of which     SRAMs          total       std cells against
+                              leakage      (4 x 3 mW)                 full load
+==============  ============  ===========  =============  ==========  ==================
+full load       11.384 mW     0.067 mW     12 mW          23.38 mW    100%
+two-band load   6.635 mW      0.069 mW     12 mW          18.64 mW    58.3% (limit 75%)
+idle            1.655 mW      0.091 mW     12 mW          13.66 mW    14.5% (limit 15%)
+==============  ============  ===========  =============  ==========  ==================
+
+All of these are estimates on the typical-only SRAM view. Multiplier power
+(1.105 mW at full load) comes from activity without cell delays, so glitches in
+the partial-product adders are not counted. In the two-band run symbols arrive
+in half the cycles. With symbols in every cycle that run takes 81.5% of full
+load. Sign-off's own figure for the full-load workload is 23.93 mW.
 
 SRAM view
 ---------
@@ -439,29 +466,19 @@ The four SRAMs are ``fakeram_256x64`` macros, one history for each band, in a
 * It has no layout. The GDS cell is empty, and sign-off's DRC and LVS took the
   SRAMs as black boxes with their LEF pins.
 
-Not signed off
---------------
+What is not signed off
+----------------------
 
-The present commit's layout is not yet signed off. Every figure in these
-notes comes from the second layout (variant ``base``, commit ``f5b6743``,
-SIGNOFF PASS) and from the hand-off views of that layout. The RTL has changed
-since for input isolation and a carry-save stage in the history sums
-(specification, RTL freeze), and that layout (variant ``fin``) has reached the
-clock tree stage only. Its views will differ in timing, so the chip must take
-new views once it is signed off.
+Nothing that the specification asks for is open. These limits of the checks
+remain:
 
-Open or not checked on the second layout:
-
-* The idle power ratio is open. The second layout drew 22.9% of full load in
-  idle against the specification's 15% (``check-power``, TT, estimate), and
-  the miss stands in ``signoff/pending``.
-* Setup at SS passes with 1.5 ps and hold at FF with 0.3 ps, so any change to
-  the layout must be signed off again.
-* ``make signoff`` has not run in one piece from a clean checkout of
-  ``f5b6743``. Its steps ran one after another.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices. Its DRC ran on 36 of the die's 180
-  windows, and left unjudged the 13,472 markers in 15 rules that stock blocks
+  windows, and left unjudged the 14,300 markers in 16 rules that stock blocks
   also break.
-* Only R0 was checked, there is no shift-mode Liberty view and no minimum
+* The kit has no antenna rules, so no antenna check ran.
+* Only R0 was checked. There is no shift-mode Liberty view and no minimum
   clock-to-output, and no test patterns were generated.
+* Setup at SS passes with 1.1 ps and hold at FF with 0.01 ps, inside 28 ps and
+  8 ps of uncertainty. Any change to the layout must be signed off again.
+* ``check-clock`` runs at SS and FF only.

@@ -35,6 +35,8 @@ history carry-save     ``fin``         ECO, routed     -28.9      n/a          n
 prefix adder           ``pfx``         placement       -0.3       n/a          n/a        n/a       n/a     n/a          n/a
 prefix adder           ``pfx``         tree, repairs   -8.6       n/a          n/a        n/a       n/a     n/a          n/a
 prefix adder           ``pfx``         global route    -24.7      -67          n/a        0         n/a     n/a          n/a
+clean build            ``base``        ECO, extracted  -3.3       -3           +0.01      n/a       0       6,809        55,262
+final layout           ``base``        ECO, extracted  +1.1       0            +0.01      n/a       0       6,809        55,262
 =====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
@@ -49,7 +51,11 @@ corner, and the router's markers. The first full pass is commit ``7b8db3c``,
 the clean checkout ``3751600`` with the same layout, the sized register gates
 ``baa3fe6`` on the clean checkout's placement, and the SRAM rows apart
 ``f38fddb`` from the floorplan on, with the hold ECO of ``f5b6743``. The ECO row of ``fin`` is the ECO stage's own setup pass (extracted parasitics
-at SS), since that layout was not signed off. Hold before the tree is not meaningful and
+at SS), since that layout was not signed off. The clean build is ``make
+signoff`` from a clean clone of ``c388790``, whose placement, tree and global
+route gave the figures of ``pfx``, and the final layout the same from a clean
+clone of ``0f30c0e``, with the ECO stage's clock pass and capture flop swap
+(``final_signoff.rst``). Hold before the tree is not meaningful and
 is repaired after it. Tree rows are the repair log's WNS after the setup
 repair of ``cts_repair.tcl``.
 
