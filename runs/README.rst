@@ -62,7 +62,8 @@ repair of ``cts_repair.tcl``.
 The CI test (``.ci/run`` with an empty ``HOME``) passed from a clean clone of
 ``baa3fe6`` in 32.6 minutes, with other runs sharing the machine, and in 20.1
 minutes from a clean clone of ``bcb8673``. From a clean clone of ``8f76af1``
-(isolation and prefix adder) it passed in about 33 minutes beside a routing run.
+(isolation and prefix adder) it passed in about 33 minutes beside a routing run. From a clean clone of the release commit ``9b0ec90`` it
+passed in about 14 minutes, beside the release sign-off run.
 
 Records:
 

@@ -179,6 +179,20 @@ TT setup is set by the input path from ``sym_valid`` through the isolation
 gates to the detector's capture registers (+106.9 ps), which the second layout
 did not have.
 
+Release run
+-----------
+
+The release commit ``9b0ec90`` changes only documents and ``runs/signoff.csv``
+after ``0f30c0e``. ``make signoff SIGNOFF_ARGS=--release`` from a clean clone
+of it took 103 min 11 s, with the CI test sharing the machine for its first
+14 minutes, and gave the same figures. With the release bars applied and the
+record compared::
+
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS lafayette_cdr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The commit is tagged ``v1.0``.
+
 Not checked, or left alone
 --------------------------
 
