@@ -362,7 +362,7 @@ Shift runs at 200 MHz (5 ns) under these conditions:
 There is no Liberty view for the ``shift`` mode. The chip can time shift flat
 with the netlist, the SPEF and ``lafayette_cdr_shift.sdc``. The chain order is
 written by the flow to ``scan_chains.tsv`` beside the final database, and
-``make handoff`` does not copy it. We generated no test patterns.
+``make handoff`` does not copy it. No test patterns were generated.
 
 Hand-off views
 --------------

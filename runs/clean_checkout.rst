@@ -1,8 +1,8 @@
 Sign-off from a clean checkout
 ==============================
 
-We cloned commit ``3751600`` into an empty folder outside the working tree
-and ran ``make signoff SIGNOFF_ARGS=--record`` there, with no build results
+Commit ``3751600`` was cloned into an empty folder outside the working tree,
+and ``make signoff SIGNOFF_ARGS=--record`` ran there, with no build results
 carried over. The run went from synthesis to GDS, wrote the hand-off views,
 ran the project's own checks and then the full sign-off, all from the one
 command. It took 3 h 29 min, with other runs sharing the machine (detailed

@@ -1,7 +1,7 @@
 Trial clock tree and global route
 =================================
 
-We took the placed database of ``ps1abc`` through the stock clock tree and its
+The placed database of ``ps1abc`` went through the stock clock tree and its
 timing repair, with the flow's SRAM pin handling but without the gated-branch
 balancing step (``route1``: ``POST_CTS_TCL`` set to a copy of
 ``flow/cts_repair.tcl`` less ``clock_balance.tcl``). The aim was a first look

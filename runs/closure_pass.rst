@@ -3,8 +3,8 @@ Second layout: tree, SRAM rows and hold ECO
 
 The clean-checkout sign-off (``clean_checkout.rst``) left setup at -30.3 ps on
 the loop gain paths, hold at -8.5 ps on scan and shift paths, and two M4
-spacing markers at the SRAMs. We changed three things in the flow and took the
-design from the floorplan to sign-off again in variant ``base``. The RTL is
+spacing markers at the SRAMs. Three things changed in the flow, and the
+design went from the floorplan to sign-off again in variant ``base``. The RTL is
 unchanged (frozen at ``ef5abd2``).
 
 * Commit ``baa3fe6``: the register clock gate becomes ICGx4 and the register

@@ -1,8 +1,8 @@
 First full pass to GDS
 ======================
 
-We took the full-size design from synthesis to GDS in flow variant ``base``
-with ``make gds``, in content-stamped stages, and ran the full sign-off on
+The full-size design went from synthesis to GDS in flow variant ``base``
+with ``make gds``, in content-stamped stages, and the full sign-off ran on
 the result. The RTL is unchanged since ``ef5abd2``. Figures are at the slow
 corner unless marked, in the flow's view of ``func`` (``scan_en`` free with
 its multicycle) up to global route and in sign-off's ``func`` from extraction
@@ -87,8 +87,8 @@ of all three.
 Sign-off
 --------
 
-We ran ``signoff run signoff/lafayette_cdr.toml -D variant=base -j 10
---record`` on the layout of commit ``7b8db3c``. It took 14 minutes and ended
+``signoff run signoff/lafayette_cdr.toml -D variant=base -j 10
+--record`` ran on the layout of commit ``7b8db3c``. It took 14 minutes and ended
 ``SIGNOFF FAIL`` with 23 checks passed and five failed::
 
     FAIL  routing      5 of 6 items passed
@@ -174,7 +174,7 @@ A split of idle power on the tree database (``4_cts.odb``) by cell name
 found the clock buffers at 0.91 mW, the tree's delay buffers at 0.38 mW, the
 2,531 hold buffers at 0.43 mW and the input buffers at 0.33 mW, most of it
 the same as at full load. The input pins keep switching while the valids are
-low, which we have not checked further. The
+low, which was not checked further. The
 two ratios call for more gating, in the RTL and in the tree, and are open.
 
 The flow's own final report ran a static drop analysis at SS with its default

@@ -3,7 +3,7 @@ Placed timing and the ABC mapping script
 
 The one-tap design placed with the flow's default ABC script (``ps1``) missed
 setup by 89 ps, against the allowance of 47 ps (5% of 941 ps). Endpoints grouped
-by register, worst slack first, from our own report on the placed database::
+by register, worst slack first, from the project's own report on the placed database::
 
     tns max -15172.25
     wns max -89.18
@@ -19,7 +19,7 @@ synthesis builds had been remapped by the default script (``&if -K 6`` and
 ``&nf``, which map for area) into a near-ripple chain. The same happened to the
 loop filter's 16x8 multiplier and the running-sum adders.
 
-We switched to the flow's other script (``ABC_AREA = 1``), whose ``map -B 0.9``
+The next run took the flow's other script (``ABC_AREA = 1``), whose ``map -B 0.9``
 maps for delay with area recovery, and placed again (``ps1abc``).
 
 =========================  ===========  ============

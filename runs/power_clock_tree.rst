@@ -18,7 +18,7 @@ flops hang 9 buffer stages below ``clk`` because they are balanced against the
 gates and their subtrees. A ``BUFx24`` drives far more than any leaf cluster
 here needs, and its input and internal power come at every clock edge.
 
-We gave the tree builder a list of smaller LVT buffers (``CTS_BUF_LIST`` =
+The tree builder was given a list of smaller LVT buffers (``CTS_BUF_LIST`` =
 ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``). It chose ``BUFx8`` for root and
 sinks, and built the tree from 461 ``BUFx8`` and 48 ``BUFx12f``. Everything else
 was the second layout's placement (variant ``tpow`` from ``base``'s

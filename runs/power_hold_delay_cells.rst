@@ -11,7 +11,7 @@ delay of several buffers for one cell's input and internal power.
 The platform bars the ``HB*xp67`` delay cells, and the resizer picks one cell
 for all its hold buffers (``report_buffers``: "BUFx2_ASAP7_75t_R is the buffer
 chosen for hold fixing"). ``flow/hold_repair.tcl`` therefore frees the cells
-named in ``HOLD_DELAY_CELLS`` for the hold step alone. We tried two sets on the
+named in ``HOLD_DELAY_CELLS`` for the hold step alone. Two sets were tried on the
 second layout's tree (``4_1_cts.odb`` of ``base``), each followed by its hold
 step only (variants ``thold`` and ``thold1``):
 
@@ -42,7 +42,7 @@ from the tone words into the bands and from the symbol pins into
 the detector lost up to 85 ps of setup. ``HB1xp67`` costs 13 ps of setup on the
 first two groups and saves 0.14 mW in idle, 0.8 points of the ratio. With input
 isolation (``power_isolation.rst``) the symbol pins' hold cells sit behind
-the AND gates and stop switching in idle, which removes most of that gain. We keep ``BUFx2`` hold buffers, so
+the AND gates and stop switching in idle, which removes most of that gain. The hold buffers stay ``BUFx2``, so
 ``HOLD_DELAY_CELLS`` stays unset.
 
 Not done: a hold step that sees setup at SS, which needs both corners in one

@@ -16,8 +16,8 @@ swap, so a path that several swaps share keeps the margin. Like the other ECO
 passes it changes masters only, so no net is routed again. The hold and setup
 passes follow it.
 
-We ran the pass on the second layout's routed database (``5_3_fillcell.odb`` of
-``base``, variant ``tleak``) and measured power with ``check-power`` on the
+The pass ran on the second layout's routed database (``5_3_fillcell.odb`` of
+``base``, variant ``tleak``) and ``check-power`` measured the
 result, with the second layout's SPEF and the activity of this commit's runs
 (estimates, typical-only SRAM view):
 

@@ -3,8 +3,8 @@ Power states by unit
 
 The first full pass measured two-band load at 83.4% and idle at 23.7% of
 full-load standard-cell power, against limits of 75% and 15%
-(``full_pass.rst``). We
-split each state's power by unit to see whether more clock gating in the RTL
+(``full_pass.rst``). Each
+state's power was split by unit to see whether more clock gating in the RTL
 could reach the limits of 75% and 15%. The split is part of ``check-power``
 (``scripts/power_split.tcl``). Flops, clock gates and SRAMs keep their unit's
 name, logic and buffers count to the unit of the first flop, gate or SRAM that
