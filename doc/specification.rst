@@ -29,7 +29,7 @@ modes                          ``func``, ``shift``
 sizing parameter               ``PILOT_SAMPLES``, taps per band, 1 to 4, set to 1
 =============================  ==============================================
 
-We harden one level. The only traffic between units at full rate is inside the
+The block is hardened as one level. The only traffic between units at full rate is inside the
 datapath, and a partition would add boundary budgets and a split IR budget.
 
 Clocks and resets
@@ -501,7 +501,13 @@ Clock tree
 ----------
 
 The tree is built bottom-up by ``flow/clock_tree.tcl`` from the placed
-database, with M5 wire estimates, and no tree builder runs. It has four parts.
+database, and no tree builder runs. Clock wires are estimated at 19.3 ohm/um
+and 0.135 fF/um in every stage before routing: M5's resistance, with the
+capacitance that brought the estimated flop arrivals of a routed tree nearest
+its extracted ones (``make clock-wire-fit``, runs/clock_wire_fit.rst). With
+M5's own capacitance the tree stage read the flops 21 ps late on average, and
+routing moved the led groups by 10 to 11 ps against the other flops. The tree
+has five parts.
 
 * Leaves. The flops of each gate, and the free flops, are cut into clusters of
   at most 24 flops within 30 um, each driven by a leaf buffer at its centre. A
@@ -527,6 +533,14 @@ database, with M5 wire estimates, and no tree builder runs. It has four parts.
   ahead of its input where it is early, and sized one step a round, until its
   flops lie within 8 ps of the mean of every flop. The leaves and branch buffers are sized in the same
   way last, which evens out the flops below one gate.
+* Slew. Sign-off holds every flop's clock pin to 60 ps of slew at TT, which
+  is about 77 ps at SS. Every driver of flops is held to 58 ps at SS on the
+  estimates: a gate that drives its flops itself is sized up, and where
+  ``ICGx5`` is not enough (the bands' configuration and tone gates, with 24
+  flops each) it drives them through one ``BUFx12f`` at their centre, which
+  costs its enable about 20 ps instead of a leaf's 45. A leaf near the limit
+  is delayed rather than made smaller, and any driver still beyond it is sized
+  up last.
 
 Every clock buffer is LVT and every gate RVT. The ECO stage swaps no clock
 cell, so the threshold of each clock cell is the one that the tree step chose.
@@ -544,11 +558,13 @@ SRAM clock pins                    60 ps    The read data reaches the running-su
 loop gain registers (``kp``,       30 ps    They sit below the register clock gate and their
 ``ki``)                                     own gate, the deepest branch, and feed the loop
                                             filter's multipliers in one core period.
-detector capture registers         20 ps    The 320 symbol bits have no minimum input delay,
+detector capture registers         15 ps    The 320 symbol bits have no minimum input delay,
                                             so at FF hold repair puts delay on every bit.
                                             Clocking the capture early saves about one hold
-                                            buffer a bit, and they stay within the 30 ps that
-                                            port registers may lie from the mean.
+                                            buffer a bit. At 20 ps, some lay 28.5 ps ahead
+                                            after routing (run ``t13``), close to the 30 ps
+                                            that port registers may lie from the mean, so
+                                            the lead is 15 ps.
 =================================  =======  ==================================================
 
 The other flops of each clock lie within 40 ps of each other at SS and FF, and

@@ -1,4 +1,4 @@
-.PHONY: check-clock test-check-clock check-cells test-check-cells hold-count
+.PHONY: check-clock test-check-clock check-cells test-check-cells hold-count clock-wire-fit
 
 # CHECK INPUTS
 # CHECK_VARIANT names the log folder, so that a check can read one variant's database and log
@@ -70,3 +70,33 @@ HOLD_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 hold-count:
 	$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/hold_count.tcl RUN_LOG_NAME_STEM=hold_count \
 		HOLD_ODB=$(HOLD_ODB)
+
+# CLOCK WIRE FIT
+# The clock arrivals of a routed database at SS, from its extracted SPEF and from placement
+# estimates with each candidate clock wire figure (resistance in kohm/um : capacitance in fF/um),
+# compared flop by flop. The first two candidates are M5 and M6 of the platform. It chose the
+# figures of the CLOCK TREE section (runs/clock_wire_fit.rst).
+FIT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FIT_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+FIT_DIR = $(FLOW_WORK)/reports/asap7/lafayette_cdr/$(FLOW_VARIANT)/clock_wire_fit
+FIT_WIRES = 0.0193005:0.171593 0.0118619:0.176146 0.0193:0.146 0.0193:0.135 0.0193:0.12 \
+	0.0164:0.146 0.0164:0.135 0.0125:0.146 0.014:0.155
+FIT_GROUPS = u_regfile.u_loop_gain_gate.u_icg u_mm_detector.u_capture_gate.u_icg
+CLOCK_ARRIVALS = $(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/clock_arrivals.tcl CORNERS=slow \
+	ARRIVALS_ODB=$(FIT_ODB)
+
+clock-wire-fit:
+	rm -rf $(FIT_DIR)
+	mkdir -p $(FIT_DIR)
+	@status=0; \
+	$(CLOCK_ARRIVALS) RUN_LOG_NAME_STEM=clock_arrivals_extracted ARRIVALS_SPEF=$(FIT_SPEF) \
+		ARRIVALS_OUT=$(FIT_DIR)/extracted.txt > $(FIT_DIR)/extracted.log 2>&1 & \
+	for wires in $(FIT_WIRES); do \
+		$(CLOCK_ARRIVALS) RUN_LOG_NAME_STEM=clock_arrivals_$$wires ARRIVALS_WIRE_RC="$${wires/:/ }" \
+			ARRIVALS_OUT=$(FIT_DIR)/$$wires.txt > $(FIT_DIR)/$$wires.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	if [ $$status != 0 ]; then echo "clock-wire-fit: an arrival run failed, see $(FIT_DIR)/*.log"; exit 1; fi
+	set -o pipefail; $(PYTHON) scripts/clock_wire_fit.py --extracted $(FIT_DIR)/extracted.txt \
+		$(foreach wires,$(FIT_WIRES),--estimate '$(subst :, ,$(wires))=$(FIT_DIR)/$(wires).txt') \
+		--groups $(FIT_GROUPS) | tee $(FIT_DIR)/fit.txt

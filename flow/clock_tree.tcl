@@ -332,6 +332,43 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 estimate_parasitics -placement
 
+# DIRECT GATE SLEW
+# Sign-off holds every clock pin to 60 ps of slew at TT, which is about 77 ps at SS. A gate
+# that drives its flops itself is sized up until they are within CLOCK_MAX_SLEW_PS at SS, and
+# where ICGx5 does not reach it, the gate drives them through one CLOCK_DIRECT_BUFFER at their
+# centre. That buffer costs the enable less time than a leaf and a level of the tree. The
+# register clock gate, which also drives gates, is only sized here.
+set max_slew $::env(CLOCK_MAX_SLEW_PS)
+set direct_count 0
+foreach gate [lrange $drivers 1 end] {
+  set net [[output_iterm $gate] getNet]
+  set flops [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![is_flop [$iterm getInst]]} continue
+    set iterm
+  }]
+  if {![llength $flops] || [llength [dict get $gates_of $gate]]} continue
+  while {[sink_slew $net] > $max_slew} {
+    regexp {^(\w+)_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> size flavor
+    set position [expr {[lsearch $gate_sizes $size] + 1}]
+    if {$position < [llength $gate_sizes]} {
+      $gate swapMaster [$db findMaster [lindex $gate_sizes $position]_ASAP7_75t_$flavor]
+      dict set minimum_size $gate [lindex $gate_sizes $position]
+      estimate_parasitics -placement
+      continue
+    }
+    lassign [centroid [lmap iterm $flops {pin_point $iterm}]] x y
+    [add_buffer $::env(CLOCK_DIRECT_BUFFER) clock_direct $x $y $flops] connect $net
+    incr direct_count
+    estimate_parasitics -placement
+    break
+  }
+}
+puts "Clock tree: $direct_count gates drive their flops through a buffer for slew"
+if {$direct_count} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # FINE BALANCE
 # Every load of the root and of the register clock gate is adjusted, one step a round, until
 # its sinks arrive within CLOCK_BALANCE_PS of the mean of every sink, each with its lead. A
@@ -456,6 +493,10 @@ for {set round 0} {$round < $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
     if {abs($error) <= $::env(CLOCK_BALANCE_PS)} continue
     regexp {^(\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavor
     set position [expr {[lsearch $leaf_sizes $size] + ($error > 0 ? 1 : -1)}]
+    # A smaller leaf raises its slew by about a fifth, so one near the limit is delayed instead.
+    if {$error < 0 && [sink_slew [[output_iterm $inst] getNet]] > $max_slew / 1.2} {
+      set position -1
+    }
     if {$position < 0 && $error < -$::env(CLOCK_PAD_PS)} {
       lappend pads [$inst findITerm A]
       continue
@@ -473,6 +514,39 @@ for {set round 0} {$round < $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
     lassign [pin_point $pin] - x y
     [add_buffer $::env(CLOCK_PAD_BUFFER) clock_pad $x $y [list $pin]] connect $net
   }
+}
+# CLOCK SLEW
+# Any gate or buffer whose flops are still beyond CLOCK_MAX_SLEW_PS at SS is sized up, one
+# step a round.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set steps {}
+  set stuck {}
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst] && !([is_clock_buffer $inst] && [string match clock_* [$inst getName]])} continue
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL" || [sink_slew $net] <= $max_slew} continue
+    regexp {^(\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavor
+    if {[is_clock_gate $inst]} {
+      set ladder $gate_sizes
+    } else {
+      set ladder $leaf_sizes
+    }
+    set position [expr {[lsearch $ladder $size] + 1}]
+    if {$position >= [llength $ladder]} {
+      lappend stuck [$inst getName]
+      continue
+    }
+    lappend steps $inst [lindex $ladder $position]_ASAP7_75t_$flavor
+  }
+  puts "Clock tree, slew round $round: [expr {[llength $steps] / 2}] resized, [llength $stuck] at their largest size"
+  if {![llength $steps]} break
+  foreach {inst master} $steps {
+    $inst swapMaster [$db findMaster $master]
+  }
+}
+foreach name $stuck {
+  puts "Clock tree: $name drives flops beyond $max_slew ps of slew at its largest size"
 }
 detailed_placement
 estimate_parasitics -placement

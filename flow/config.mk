@@ -93,12 +93,24 @@ export CLOCK_BALANCE_ROUNDS = 10
 export CLOCK_MOVE_ROUNDS = 2
 export CLOCK_SIZING_ROUNDS = 3
 export CLOCK_LEAF_ROUNDS = 5
+# Clock pin slew at SS on placement estimates. Sign-off allows 60 ps at TT, and the gates that
+# drove their flops themselves read 101 ps at SS for 78 ps at TT after routing (run t11). Held
+# to 66 ps here, four flops still read 60.5 ps at TT after routing (run t15).
+export CLOCK_MAX_SLEW_PS = 58
+export CLOCK_DIRECT_BUFFER = BUFx12f_ASAP7_75t_L
+# Clock wire resistance (kohm/um) and capacitance (fF/um) that flow/rc.tcl gives every
+# estimate before routing, which counts from the tree on. On the routed tree of run t11, M5's
+# resistance with 0.135 fF/um put 3,541 flop arrivals at SS within -6.6 to +18.0 ps of the
+# extracted ones (mean +1.9 ps), where M5's own figures read them 21 ps late on average and
+# the two led groups 10 and 11 ps off against the free flops (runs/clock_wire_fit.rst).
+export CLOCK_WIRE_RES = 0.0193
+export CLOCK_WIRE_CAP = 0.135
 # Groups clocked ahead of the mean, with their leads in ps (specification, Clock tree).
 export SRAM_CLOCK_ADVANCE_PS = 60
 # Gates whose enables come from the valid pins.
 export CLOCK_DIRECT_GATES = g_band*.u_correlator.u_capture_gate.u_icg g_band*.u_correlator.u_tone_gate.u_icg \
 	g_band*.u_correlator.u_config_gate.u_icg u_window.u_config_gate.u_icg
-export GATE_CLOCK_ADVANCE = u_regfile.u_loop_gain_gate.u_icg 30 u_mm_detector.u_capture_gate.u_icg 20
+export GATE_CLOCK_ADVANCE = u_regfile.u_loop_gain_gate.u_icg 30 u_mm_detector.u_capture_gate.u_icg 15
 # The chains are stitched again along the clock branches once the tree is built.
 export SCAN_CHAIN_TREE_FILE = $(RESULTS_DIR)/scan_chains_tree.tsv
 # Inputs isolated in the RTL, whose hold delay belongs behind the isolation gates.

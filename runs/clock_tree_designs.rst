@@ -4,9 +4,9 @@ Clock tree designs for release 1.1
 Release 1.0's tree came from the stock tree builder. It balanced each clock gate
 against the free flops by moving the gate up its branch in whole buffer steps
 after the tree was built, and an ECO pass swapped gates and leaf buffers between
-threshold voltages after routing to bring the port registers within 30 ps. We
-tried three tree designs from 1.0's placed database (``base``'s
-``3_place.odb``, commit ``0f30c0e``) and judged each at the tree stage, after
+threshold voltages after routing to bring the port registers within 30 ps. Three
+tree designs were tried from 1.0's placed database (``base``'s
+``3_place.odb``, commit ``0f30c0e``), each judged at the tree stage, after
 its setup repair and the hold repair at FF, with the project's checks:
 ``check-clock`` at SS, TT and FF, ``check-power`` (activity of each run, TT,
 estimated parasitics) and ``hold-count``. Every figure below is from placement
@@ -129,7 +129,82 @@ and gave the best setup after the tree repair. The flop skew of ``t1`` and
 +0.31 ps and hold at FF +0.98 ps (ECO stage's own extraction). The setup pass
 with a 5 ps margin left four paths between 0 and 5 ps with no cell left to swap.
 The routed database was not yet measured by ``check-clock``, ``check-power`` or
-sign-off.
+sign-off at that point.
+
+Routed trees
+------------
+
+``make signoff FLOW_VARIANT=t11`` then measured ``t11``'s final database. Power
+met its target (10.411 mW full load, idle 14.4%, two-band 58.3%) and every
+sign-off check passed except two of the clock tree's:
+
+* ``check-clock`` at SS: 101 of the 616 ``clk`` port registers lay 30.1 to
+  32.2 ps ahead of the mean, all of them the detector's capture registers. The
+  group, led 20 ps on purpose, came 27.4 ps ahead after routing, where the tree
+  stage had read 18.9 ps.
+* sign-off ``clocks``: 170 of 3,541 flops had more than 60 ps of clock slew at
+  TT, up to 78.1 ps. All sat below the gates that drive their flops themselves
+  (the bands' configuration, tone and capture gates) and below one leaf that
+  the leaf balance had cut to ``BUFx2``.
+
+The setup path of +0.31 ps ran from ``ki`` into the loop filter's integrator:
+the loop gain registers, led 22 ps at the tree stage, came only 16 ps ahead
+after routing.
+
+Both the led groups' drift and the mean insertion (292.1 ps at the tree stage,
+266.7 ps extracted) came from the clock wire estimate, which
+``runs/clock_wire_fit.rst`` fits to the extracted arrivals of ``t11``. The
+trees that followed were all built from the same placement and judged on their
+routed database, at the ECO stage's first extraction, before any cell swap:
+
+===========  ==================================================================
+variant      change, and result after routing
+===========  ==================================================================
+``t13``      fitted clock wires (19.3 ohm/um, 0.135 fF/um): insertion 269.5 ps,
+             flop skew 35.1 ps at SS, worst port register 28.5 ps, setup
+             -8.3 ps before the ECO stage
+``t12``      ``t13`` with the capture lead at 15 ps: worst port register
+             18.8 ps, flop skew 39.1 ps, setup -6.2 ps
+``t14``      M5 wires, slew limit, leads of 36 and 12 ps: stopped at the tree
+             stage, once ``t12`` and ``t13`` showed the fitted wires keep the
+             leads through routing
+``t15``      ``t12`` with the slew limit at 66 ps (SS): 8 gates drive their
+             flops through a ``BUFx12f``; flop skew 41.0 ps at SS (limit 40),
+             31.5 ps at TT, 32.8 ps at FF; four flops at 60.5 ps of slew at TT;
+             setup +7.79 ps after the ECO stage; 10.361 mW, idle 13.9%
+``t16``      ``t15`` with the slew limit at 58 ps, balance to 5 ps and 8 leaf
+             rounds: the balance no longer converged (flop skew 40.0 ps at the
+             tree stage), stopped
+``t17``      ``t15`` with the slew limit at 58 ps: 11 gates drive their flops
+             through a ``BUFx12f``; no flop above 60 ps of slew at TT (worst
+             clock pin 47.8 ps, an SRAM's); flop skew 42.1 ps at SS (limit
+             40), 34.8 ps at TT, 35.0 ps at FF; worst port registers 18.3 ps
+             (``clk``) and 25.7 ps (``reg_clk``); setup +6.39 ps and hold at FF
+             +5.67 ps after the ECO stage; 10.399 mW, idle 13.9%, two-band
+             58.1% (kept)
+``t19``      ``t17`` with the slew sizing also run ahead of the leaf balance, and
+             a load at its smallest size delayed in the sizing rounds: the tree
+             stage came out as ``t17``'s, and the flop skew at SS after routing
+             was 42.5 ps (dropped)
+``t18``      ``t17`` with clock nets held to M4 to M7 in global routing:
+             stopped, because the platform's ``fastroute.tcl`` already sets
+             those layers (``MIN_CLK_ROUTING_LAYER`` = M4); the clock wire on
+             M2 and M3 is pin access below M4
+===========  ==================================================================
+
+The fitted estimate keeps each led group within 4 ps of its tree-stage lead,
+but it leaves about 5 ps of scatter per flop, systematic per gate branch and
+the same from one tree to the next on this placement: the detector's term
+flops and the band 0 history sums come 8 to 15 ps later than estimated, the
+delay estimator's product flops about 9 ps earlier. The flop skew, 22 to 30 ps
+at the tree stage, grows by 6 to 17 ps through routing, so the 40 ps limit is
+met with a few ps to spare at best. In ``t17`` and ``t19`` the earliest flops,
+the delay estimator's product registers, already sat 16 ps ahead of the mean
+at the tree stage: their gate is an ``ICGx1`` and their leaves ``BUFx3``, and
+the balance did not delay them. Why is not settled. The latest are the
+detector's term registers, 4 ps late at the tree stage and 13 ps late after
+routing. ``t17`` is kept with its 42.1 ps of flop skew at SS, which misses the
+40 ps target and is listed in ``signoff/pending``.
 
 Pictures of the trees (``make tree-picture``; gates red, clock buffers purple,
 root nets dark blue, nets below gates light blue, gated flops green, free flops
