@@ -10,10 +10,12 @@ on the register clock. The function, ports and registers are given in the
 specification (Lafayette-CDR specification) and the interface note
 (Lafayette-CDR interface).
 
-These notes describe release 1.0, whose layout was built and signed off by
-``make signoff`` from a clean clone of commit ``0f30c0e`` (SIGNOFF PASS). That
+These notes describe release 1.1, whose layout was built and signed off by
+``make signoff`` from a clean clone of commit ``4e03e83`` (SIGNOFF PASS). That
 run also wrote the hand-off views and ran the project's checks on the final
-database. Unless a table names another run, a figure comes from it.
+database; of those, ``check-clock`` failed on the flop skew at SS (section
+Clocks and port timing). Unless a table names another run, a figure comes
+from it.
 
 Outline and pins
 ----------------
@@ -116,15 +118,14 @@ check, with each rail held ideal at its six M9 pin shapes.
 ======  =====  ==================  ===============================
 rail    limit  block (estimate)    left for the chip's grid
 ======  =====  ==================  ===============================
-VDD     2%     0.72%               1.28%
-VSS     2%     0.73%               1.27%
+VDD     2%     0.71%               1.29%
+VSS     2%     0.69%               1.31%
 ======  =====  ==================  ===============================
 
 The chip's grid must therefore keep its own drop, from the supply to the M9
-pins of every copy, within 1.28% on VDD and 1.27% on VSS. For that analysis a
-copy draws 23.93 mW at TT with each SRAM at 3 mW (sign-off ``power``,
-``test=workload`` activity, estimate). The worst points are the band 0 SRAM
-on VDD and a detector capture clock buffer near the north edge on VSS.
+pins of every copy, within 1.29% on VDD and 1.31% on VSS. For that analysis a
+copy draws 22.95 mW at TT with each SRAM at 3 mW (sign-off ``power``,
+``test=workload`` activity, estimate).
 
 Clocks and port timing
 ----------------------
@@ -134,29 +135,32 @@ one tree that carries both the core clock and the register clock. ``reg_clk``
 is made inside the block by the register clock gate and has no pin.
 
 Clock arrival at the sinks, from ``check-clock`` on the final database with
-its extracted parasitics and the ``func`` constraints:
+its extracted parasitics and the ``func`` constraints, one corner a session
+(midway between early and late arrival):
 
-=========================================  ==========================  ==========================
-figure (ps)                                SS                          FF
-=========================================  ==========================  ==========================
-``clk`` at 3,229 flops, mean (min to max)  287.5 (259.0 to 338.5)      162.9 (146.8 to 189.5)
-``clk`` flop skew                          79.6                        42.7
-``reg_clk`` at 312 flops, mean             294.9 (266.3 to 302.1)      168.4 (152.1 to 174.9)
+=========================================  ======================  ======================  ======================
+figure (ps)                                SS                      TT                      FF
+=========================================  ======================  ======================  ======================
+``clk`` at 3,229 flops, mean (min to max)  269.0 (244.6 to 286.7)  199.7 (178.6 to 213.3)  160.3 (140.9 to 175.9)
+``clk`` flop skew, led groups left out     42.1                    34.8                    35.0
+``reg_clk`` at 312 flops, mean             269.9 (244.2 to 282.6)  190.9 (177.5 to 200.0)  148.0 (139.3 to 157.2)
 (min to max)
-SRAM clock pins, mean                      224.2                       124.1
-``clk`` port registers (611), worst        28.6                        18.0
+SRAM clock pins, mean                      212.9                   158.8                   128.0
+detector capture registers (350), mean     -13.9                   -10.8                   -8.4
+offset
+loop gain registers (16), mean offset      -25.1                   -12.9                   -6.6
+``clk`` port registers (616), worst        18.2                    15.8                    20.7
 offset from the mean
-``reg_clk`` port registers (268), worst    28.6                        16.3
+``reg_clk`` port registers (268), worst    25.7                    13.5                    9.2
 offset from the mean
-=========================================  ==========================  ==========================
+=========================================  ======================  ======================  ======================
 
-``check-clock`` runs at SS and FF only, so clock arrival at TT was not
-measured by it. The limit for the port registers is 30 ps from the mean at
-every corner (specification, Timing). The ECO stage's clock pass brings the
-port registers within 29 ps at SS (specification, Floorplan). The SRAMs are
-clocked ahead of the flops on purpose, because their read data arrives late.
-The flop skew is wider than the port registers' spread, because the groups
-away from the ports are balanced only to a whole tree buffer.
+The limit for the port registers is 30 ps from the mean at every corner
+(specification, Timing), and the tree meets it without any change after
+routing. The SRAMs, the loop gain registers and the detector's capture
+registers are clocked ahead on purpose (specification, Clock tree). The flop
+skew at SS, 42.1 ps, is above the specification's 40 ps; it does not enter the
+port budgets, which count from the port registers' mean.
 
 The Liberty views give the clock tree path from the ``clk`` pin as follows
 (``write_timing_model`` in ``make handoff``):
@@ -164,9 +168,9 @@ The Liberty views give the clock tree path from the ``clk`` pin as follows
 ======  =====================  =====================
 corner  minimum, rise / fall   maximum, rise / fall
 ======  =====================  =====================
-SS      162.9 / 166.4 ps       320.2 / 340.0 ps
-TT      119.2 / 120.8 ps       232.3 / 243.1 ps
-FF      93.9 / 94.9 ps         184.0 / 190.5 ps
+SS      194.9 / 195.9 ps       282.4 / 289.5 ps
+TT      146.2 / 149.6 ps       212.2 / 223.6 ps
+FF      118.2 / 122.6 ps       175.6 / 185.5 ps
 ======  =====================  =====================
 
 ``check-clock`` reads the ``func`` constraints, with a ``BUFx4_ASAP7_75t_R``
@@ -208,27 +212,53 @@ block's own port timing on the final database. Each figure agreed within
 ======  ==================================  =================================  ============================
 corner  input setup                         input hold                         clock-to-output
 ======  ==================================  =================================  ============================
-SS      558.95 ps (``s_axi_araddr[1]``)     185.10 ps (``s_axi_awaddr[5]``)    540.01 ps (``rot_code[1]``)
-TT      377.12 ps (``s_axi_araddr[1]``)     145.82 ps (``s_axi_awaddr[5]``)    381.39 ps (``rot_code[1]``)
-FF      274.80 ps (``s_axi_araddr[1]``)     118.80 ps (``s_axi_awaddr[5]``)    298.50 ps (``rot_code[10]``)
+SS      571.39 ps (``s_axi_araddr[1]``)     202.52 ps (``scan_in[7]``)         518.42 ps (``scan_out[1]``)
+TT      394.21 ps (``s_axi_araddr[1]``)     142.40 ps (``scan_in[7]``)         372.09 ps (``rot_code[18]``)
+FF      293.40 ps (``s_axi_araddr[1]``)     117.09 ps (``scan_in[0]``)         292.59 ps (``rot_code[19]``)
 ======  ==================================  =================================  ============================
 
 The same check set the views against the ``func`` budgets, with the clock
-arrival at the reference register taken from the block's own timing (268.5 ps
-at SS, 162.0 ps at FF). The tightest ports:
+arrival at the reference register taken from the block's own timing (267.0 ps
+at SS, 159.9 ps at FF). The tightest ports:
 
 ======  ======  ===================  ==============================================  ========  ========
 check   corner  port                 used                                            limit     spare
 ======  ======  ===================  ==============================================  ========  ========
-setup   SS      ``sym_valid``        470 ps input delay + 268.5 ps arrival +         913 ps    42.4 ps
-                                     132.1 ps setup = 870.6 ps
-output  SS      ``rot_code[1]``      574.7 ps clock-to-output at 20 fF + 500 ps      913 ps    106.7 ps
-                                     output delay - 268.5 ps arrival = 806.3 ps
-hold    FF      ``s_axi_awaddr[5]``  118.8 ps hold + 8 ps = 126.8 ps                 162.0 ps  35.2 ps
+setup   SS      ``sym_valid``        470 ps input delay + 267.0 ps arrival +         913 ps    51.0 ps
+                                     125.0 ps setup = 862.0 ps
+output  SS      ``rot_code[1]``      548.8 ps clock-to-output at 20 fF + 500 ps      913 ps    131.1 ps
+                                     output delay - 267.0 ps arrival = 781.9 ps
+hold    FF      ``scan_in[0]``       117.1 ps hold + 8 ps = 125.1 ps                 159.9 ps  34.8 ps
 ======  ======  ===================  ==============================================  ========  ========
 
 The limits are one core period less the setup uncertainty, and for hold the
-arrival at the reference register. The AXI ports are set against two core
+arrival at the reference register.
+
+Hold at the inputs
+~~~~~~~~~~~~~~~~~~
+
+Every input has 0 ps of minimum delay in the budgets, against about 160 ps of
+clock insertion at FF. The block repairs that hold itself, with ``BUFx2``
+delay on the input paths (``make hold-count`` on the final database):
+
+================================  ==============  ==============
+input group                       hold buffers    1.0
+================================  ==============  ==============
+symbol pins (behind the           689             527
+isolation gates and before them)
+register port (``s_axi_*``)       50              48
+sample pins (``band_*``)          2               2
+control pins                      4               5
+scan pins                         19              30
+================================  ==============  ==============
+
+So a chip register at these ports that launches at the clock's mean arrival,
+with 8 ps of hold uncertainty, needs no more than the 0 ps minimum delay: the
+views give each input's hold figure, and the tightest, ``scan_in[0]`` at FF,
+leaves 34.8 ps. A chip that clocks its launching registers earlier than the
+mean by more than that margin must add its own delay. The detector's capture
+registers are clocked 8 to 14 ps ahead of the mean (table above), which the
+figures include. The AXI ports are set against two core
 periods, as ``reg_clk`` gives them.
 
 The chip must note three limits of the views:
@@ -361,8 +391,9 @@ Shift runs at 200 MHz (5 ns) under these conditions:
 
 There is no Liberty view for the ``shift`` mode. The chip can time shift flat
 with the netlist, the SPEF and ``lafayette_cdr_shift.sdc``. The chain order is
-written by the flow to ``scan_chains.tsv`` beside the final database, and
-``make handoff`` does not copy it. No test patterns were generated.
+written by the flow to ``scan_chains_tree.tsv`` beside the final database,
+since the chains are stitched again along the clock tree, and ``make handoff``
+does not copy it. No test patterns were generated.
 
 Hand-off views
 --------------
@@ -440,16 +471,17 @@ counted at 3 mW each, as the specification counts them for IR drop.
 run             std cells     of which     SRAMs          total       std cells against
                               leakage      (4 x 3 mW)                 full load
 ==============  ============  ===========  =============  ==========  ==================
-full load       11.384 mW     0.067 mW     12 mW          23.38 mW    100%
-two-band load   6.635 mW      0.069 mW     12 mW          18.64 mW    58.3% (limit 75%)
-idle            1.655 mW      0.091 mW     12 mW          13.66 mW    14.5% (limit 15%)
+full load       10.399 mW     0.066 mW     12 mW          22.40 mW    100%
+two-band load   6.039 mW      0.068 mW     12 mW          18.04 mW    58.1% (limit 75%)
+idle            1.449 mW      0.089 mW     12 mW          13.45 mW    13.9% (limit 15%)
 ==============  ============  ===========  =============  ==========  ==================
 
 All of these are estimates on the typical-only SRAM view. Multiplier power
-(1.105 mW at full load) comes from activity without cell delays, so glitches in
+(1.104 mW at full load) comes from activity without cell delays, so glitches in
 the partial-product adders are not counted. In the two-band run symbols arrive
-in half the cycles. With symbols in every cycle that run takes 81.5% of full
-load. Sign-off's own figure for the full-load workload is 23.93 mW.
+in half the cycles. With symbols in every cycle that run took 81.5% of full
+load on release 1.0's layout; it was not measured again on 1.1. Sign-off's own
+figure for the full-load workload is 22.95 mW.
 
 SRAM view
 ---------
@@ -469,8 +501,9 @@ The four SRAMs are ``fakeram_256x64`` macros, one history for each band, in a
 What is not signed off
 ----------------------
 
-Nothing that the specification asks for is open. These limits of the checks
-remain:
+One target of the specification is missed: the ``clk`` flops spread 42.1 ps
+at SS against 40 ps (34.8 ps at TT and 35.0 ps at FF pass). It does not enter
+the port budgets. These limits of the checks remain:
 
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices. Its DRC ran on 36 of the die's 180
@@ -479,6 +512,5 @@ remain:
 * The kit has no antenna rules, so no antenna check ran.
 * Only R0 was checked. There is no shift-mode Liberty view and no minimum
   clock-to-output, and no test patterns were generated.
-* Setup at SS passes with 1.1 ps and hold at FF with 0.01 ps, inside 28 ps and
+* Setup at SS passes with 6.4 ps and hold at FF with 5.7 ps, inside 28 ps and
   8 ps of uncertainty. Any change to the layout must be signed off again.
-* ``check-clock`` runs at SS and FF only.

@@ -37,6 +37,14 @@ prefix adder           ``pfx``         tree, repairs   -8.6       n/a          n
 prefix adder           ``pfx``         global route    -24.7      -67          n/a        0         n/a     n/a          n/a
 clean build            ``base``        ECO, extracted  -3.3       -3           +0.01      n/a       0       6,809        55,262
 final layout           ``base``        ECO, extracted  +1.1       0            +0.01      n/a       0       6,809        55,262
+own tree               ``t11``         global route    -20.9      n/a          n/a        0         n/a     n/a          n/a
+own tree               ``t11``         ECO, extracted  +0.31      0            +0.98      n/a       0       n/a          n/a
+fitted clock wires     ``t12``         route, extr.    -6.2       n/a          n/a        n/a       0       n/a          n/a
+clock slew 66 ps       ``t15``         global route    -1.7       -1.7         n/a        0         n/a     n/a          n/a
+clock slew 66 ps       ``t15``         ECO, extracted  +7.79      0            +5.64      n/a       0       n/a          n/a
+clock slew 58 ps       ``t17``         global route    -7.7       -15.9        n/a        0         n/a     n/a          n/a
+clock slew 58 ps       ``t17``         ECO, extracted  +6.39      0            +5.67      n/a       0       n/a          n/a
+release 1.1            ``base``        ECO, extracted  +6.4       0            +5.7       n/a       0       6,696        54,423
 =====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
@@ -55,7 +63,11 @@ at SS), since that layout was not signed off. The clean build is ``make
 signoff`` from a clean clone of ``c388790``, whose placement, tree and global
 route gave the figures of ``pfx``, and the final layout the same from a clean
 clone of ``0f30c0e``, with the ECO stage's clock pass and capture flop swap
-(``final_signoff.rst``). Hold before the tree is not meaningful and
+(``final_signoff.rst``). The release 1.1 row is ``make signoff`` from a clean
+clone of ``4e03e83``, identical stage by stage to ``t17``
+(``release_1_1.rst``); the rows from ``t11`` on come from the project's own
+tree and their records are ``clock_tree_designs.rst`` and
+``clock_wire_fit.rst``. Hold before the tree is not meaningful and
 is repaired after it. Tree rows are the repair log's WNS after the setup
 repair of ``cts_repair.tcl``.
 

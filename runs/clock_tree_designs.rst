@@ -209,7 +209,8 @@ routing. ``t17`` is kept with its 42.1 ps of flop skew at SS, which misses the
 Pictures of the trees (``make tree-picture``; gates red, clock buffers purple,
 root nets dark blue, nets below gates light blue, gated flops green, free flops
 orange): ``tree_release_1_0.png``, ``tree_stock_levels.png`` (A),
-``tree_gates_drive_flops.png`` (B) and ``tree_leaves.png`` (C, ``t11``).
+``tree_gates_drive_flops.png`` (B), ``tree_leaves.png`` (C, ``t11``) and
+``tree_release_1_1.png`` (release 1.1, ``t17``).
 
 Not done
 --------
