@@ -18,13 +18,16 @@ if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
   # Scan muxes and clock gate test enables are off in functional mode.
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # scan_en is constant in functional mode and changes only between shift and capture at the
-  # 5 ns shift period, which the shift mode times. The flow gives it five periods of the
-  # capturing clock for setup, so that repair does not buffer its tree for 941 ps, and keeps
-  # its hold check at the launch edge. Both counts are in capture cycles (-end), because the
-  # stock hold count is in launch cycles and put the hold check of the reg_clk flops 1.6 ns late.
-  set_multicycle_path -setup -end 5 -from [get_ports scan_en]
-  set_multicycle_path -hold -end 4 -from [get_ports scan_en]
+  # scan_en is constant in functional mode and changes only between shift and capture, which
+  # the shift mode times at 5 ns. The flow gives it three core periods from the launch edge to
+  # every flop and gate of either clock (-end counts, in capture cycles), so that repair does
+  # not buffer its tree for 941 ps. With the 470.5 ps input delay, that leaves 2,352.5 ps for
+  # the scan_en network, less than the 2,500 ps that shift allows. The hold checks stay at
+  # the launch edge.
+  set_multicycle_path -setup -end 3 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold -end 2 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup -end 2 -from [get_ports scan_en] -to [get_clocks reg_clk]
+  set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # DERATES

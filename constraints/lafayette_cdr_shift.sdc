@@ -12,8 +12,10 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift selects the scan input of every flop and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, not set to 1. OpenSTA takes a clock gate whose test enable is held
+# at 1 as passing no rising edge, so a constant would leave the flops behind the gates and the
+# scan_en net itself untimed. Free, it is timed from its port to every flop and gate at the
+# shift period, and the shift paths through the scan inputs are timed as well.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -383,17 +383,20 @@ Shift runs at 200 MHz (5 ns) under these conditions:
 * ``scan_en`` is high for the whole shift. It selects the scan input of every
   flop and is the test enable of every clock gate, so every flop is clocked by
   ``clk`` and ``reg_clk`` follows every ``clk`` edge.
-* ``scan_en`` changes only between shift and capture, and it is timed only in
-  the ``shift`` mode at 5 ns. The tester must change it within the shift budget
-  (2,500 ps after a ``clk`` edge). In functional mode it must be low.
+* ``scan_en`` changes only between shift and capture. The ``shift`` mode times
+  it at 5 ns, setup and hold, to every flop and clock gate, so the tester must
+  change it within the shift budget (2,500 ps after a ``clk`` edge). In
+  functional mode it must be low.
 * ``rst_n`` and ``reg_rst_n`` are held high and ``reg_clk_en`` low. The shift
   simulation ran with these levels only.
 
 There is no Liberty view for the ``shift`` mode. The chip can time shift flat
-with the netlist, the SPEF and ``lafayette_cdr_shift.sdc``. The chain order is
-written by the flow to ``scan_chains_tree.tsv`` beside the final database,
-since the chains are stitched again along the clock tree, and ``make handoff``
-does not copy it. No test patterns were generated.
+with the netlist, the SPEF and ``lafayette_cdr_shift.sdc``. That file leaves
+``scan_en`` free, so the flops behind the clock gates and the ``scan_en`` net
+are timed. Holding ``scan_en`` at 1 instead would leave both untimed in
+OpenSTA. The chain order is written by the flow to ``scan_chains_tree.tsv``
+beside the final database, since the chains are stitched again along the clock
+tree, and ``make handoff`` does not copy it. No test patterns were generated.
 
 Hand-off views
 --------------
@@ -442,9 +445,9 @@ Notes on the views:
 * Each SDC defines ``clk`` with its mode's period and ``reg_clk`` at the
   register clock gate (edges 1, 2 and 5 in ``func``, divided by 1 in
   ``shift``), both propagated, with 28 ps and 8 ps of uncertainty. ``scan_en``
-  is held at 0 or 1, the resets have their maximum delay and no hold check,
-  there is no multicycle path, and every port has its mode's budget against
-  the right clock. No Tcl variable is left.
+  is held at 0 in ``func`` and free in ``shift``, the resets have their
+  maximum delay and no hold check, there is no multicycle path, and every port
+  has its mode's budget against the right clock. No Tcl variable is left.
 * Each Liberty view is marked as an estimate, uses 1 ps, has its corner's
   voltage and one pin for every port. ``clk`` carries only clock tree paths,
   every other arc is a setup, hold or clock-to-output arc against ``clk``, and

@@ -394,13 +394,18 @@ Timing exceptions are few, and each has its reason beside it in the constraints:
 * ``rst_n`` and ``reg_rst_n`` are asynchronous and enter two-stage
   synchronizers. Each has a maximum delay of one period to the first stage and
   no hold check.
-* ``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``.
+* ``scan_en`` is held at 0 by case analysis in ``func``. In ``shift`` it is
+  free, with the 2,500 ps input delay of the other scan ports, and is timed for
+  setup and hold to the test enable of every flop and clock gate of both clocks.
+  It must not be held at 1 there, because OpenSTA starts no path at a constant
+  and passes no clock edge through a gate whose test enable is held at 1.
 * The flow's view of ``func`` leaves ``scan_en`` free, so that the scan paths
-  get hold repair, and gives it a five-period multicycle for setup. This is
-  safe because ``scan_en`` is constant in functional operation and changes only
-  between shift and capture, where the ``shift`` mode times it at 5 ns against
-  clocks of the same period. Sign-off reads the ``func`` constraints without
-  this exception.
+  get hold repair, and gives it a setup multicycle of three core periods from
+  the launch edge to the flops and gates of both clocks, with its hold check at
+  the launch edge. After its 470.5 ps input delay, 2,352.5 ps are left, less
+  than the 2,500 ps that ``shift`` allows. This is safe because ``scan_en`` is
+  constant in functional operation and changes only between shift and capture.
+  Sign-off reads the ``func`` constraints without this exception.
 
 The critical paths are the valid pins into the input capture gates, the 8x8
 multipliers, the two stages of the 32-term detector sum, the CORDIC stages of two
@@ -584,7 +589,7 @@ final chain order is ``scan_chains_tree.tsv``. Flops are swapped to
 ``scan_replace`` does not work on ASAP7. The scan flop has only an inverted
 output, which the swap accounts for. No chain ends on a synchronizer's first
 stage. ``scan_en`` is free in the flow's constraints, so shift paths get hold
-repair, and held at 1 by case analysis in the ``shift`` mode's constraints.
+repair, and free in the ``shift`` mode's constraints, which time it.
 
 RTL freeze
 ----------

@@ -165,6 +165,11 @@ flow-clean:
 BAD_PLACE_CASE = $(CURDIR)/tests/cases/check_place_bad
 BAD_PLACE_LOG = $(FLOW_LOGS)/check_place_bad.log
 
+# The kept shift case holds scan_en at 1 by case analysis. The check
+# must find the scan_en net and the scan inputs behind the clock gates without a timing check.
+BAD_SHIFT_CASE = $(CURDIR)/tests/cases/check_place_shift_bad
+BAD_SHIFT_LOG = $(FLOW_LOGS)/check_place_shift_bad.log
+
 test-check-place:
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_bad \
 		CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(BAD_PLACE_CASE)/constraints.sdc SCAN_ENABLE_FREE=0; then \
@@ -174,3 +179,11 @@ test-check-place:
 		grep -qF "FAIL: $$line" $(BAD_PLACE_LOG) || { echo "check_place missed: $$line"; exit 1; }; \
 	done < $(BAD_PLACE_CASE)/expected.txt
 	@echo "check_place refused the bad case as expected"
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift_bad \
+		CHECK_ODB=$(PLACED_ODB) CHECK_SDC=$(BAD_SHIFT_CASE)/constraints.sdc SCAN_ENABLE_FREE=0 CHECK_SHIFT=1; then \
+		echo "check_place passed the bad shift case"; exit 1; \
+	fi
+	@while read -r line; do \
+		grep -qF "FAIL: $$line" $(BAD_SHIFT_LOG) || { echo "check_place missed: $$line"; exit 1; }; \
+	done < $(BAD_SHIFT_CASE)/expected.txt
+	@echo "check_place refused the bad shift case as expected"

@@ -28,19 +28,44 @@ foreach query $::unmatched {
 }
 
 # TIMING CHECKS
-# With a clock gate's test enable held at 1, OpenSTA passes no clock edge through the gate, so
-# in shift its registers would show as unclocked. Here the gates' own test pins are set to 0,
-# which lets the clock through and keeps every scan flop on scan_in.
-if {[info exists ::env(CHECK_SHIFT)] && $::env(CHECK_SHIFT)} {
-  set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
-  suppress_message STA 1521
-  set_case_analysis 0 $gate_pins
-  puts "check_place: [llength $gate_pins] clock gate test pins set to 0 for shift"
-}
-
 estimate_parasitics -placement
 if {![check_setup -verbose]} {
   lappend failures "check_setup reports unconstrained or unclocked objects with [file tail $::env(CHECK_SDC)]"
+}
+
+# SCAN ENABLE
+# Where scan_en is free (shift, and the flow's view of func), every test enable of a flop or
+# clock gate must have a setup and a hold check from it, and in shift every scan input must be
+# timed. A constant scan_en, or a gate that passes no clock, leaves such pins without a path.
+proc untimed {pins side} {
+  set count 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_$side]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
+set shift [expr {[info exists ::env(CHECK_SHIFT)] && $::env(CHECK_SHIFT)}]
+if {$scan_enable_free || $shift} {
+  set groups [list \
+    "flop test enables" [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"] \
+    "clock gate test enables" [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]]
+  if {$shift} {
+    lappend groups "scan inputs" [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+  }
+  foreach {group pins} $groups {
+    foreach side {max min} check {setup hold} {
+      set missing [untimed $pins $side]
+      puts "check_place: $check checks on [expr {[llength $pins] - $missing}] of [llength $pins] $group"
+      if {$missing} {
+        lappend failures "$group without a $check check: $missing of [llength $pins]"
+      }
+    }
+  }
 }
 
 # MACROS

@@ -23,7 +23,7 @@ MODES = {
     "shift": {
         "period": 5000.0,
         "register_clock": ("-divide_by", "1"),
-        "scan_en": "1",
+        "scan_en": None,
         "budgets": [("s_axi_", "reg_clk", 2500.0), ("", "clk", 2500.0)],
     },
 }
@@ -458,7 +458,12 @@ def check_sdc(mode, path, ports):
         for side, value in UNCERTAINTY.items():
             if not close(uncertainty.get((clock_name, side), -1), value, 0.01):
                 fail(f"{name}: {clock_name} has no {side} uncertainty of {value:.0f} ps")
-    if cases.get("scan_en") != settings["scan_en"]:
+    # In shift, scan_en must stay free, because a constant starts no path and a clock gate with
+    # its test enable at 1 passes no clock edge in OpenSTA.
+    if settings["scan_en"] is None:
+        if "scan_en" in cases:
+            fail(f"{name}: scan_en is held at {cases['scan_en']}, so it is not timed")
+    elif cases.get("scan_en") != settings["scan_en"]:
         fail(f"{name}: scan_en is not held at {settings['scan_en']}")
     for kind in ("set_false_path", "set_max_delay"):
         if not any(found == kind and "rst_n" in command and "reg_rst_n" in command for found, command in exceptions):

@@ -49,3 +49,7 @@ for side in ("min", "max"):
 
 # UNRESOLVED VARIABLE IN SHIFT
 edit(f"{DESIGN}_shift.sdc", r"^set_input_delay 2500\.0000 ", "set_input_delay $half_period ", re.M)
+
+# SCAN_EN HELD IN SHIFT
+with open(os.path.join(args.out, f"{DESIGN}_shift.sdc"), "a") as file:
+    file.write("set_case_analysis 1 [get_ports {scan_en}]\n")
