@@ -162,11 +162,14 @@ the samples and carried down its pipeline.
 At each window close, which follows the last counted cycle, for each band:
 
 * The band's result is stored when the band was active in the window, is still
-  enabled, and no tone commit happens at this close. Otherwise the result is
-  discarded and the band's history is cleared (fill count, write pointer and
-  running sums to zero). A band that becomes active therefore starts from
-  cleared accumulators, fill count and running sums, and a band whose valid has
-  stopped can be disabled without a core reset.
+  enabled, no band becomes active at this close, and no tone commit happens at
+  this close. Otherwise the result is discarded and the band's history is
+  cleared (fill count, write pointer and running sums to zero). A band that
+  becomes active therefore starts from cleared accumulators, fill count and
+  running sums, every other history restarts with it, and a band whose valid
+  has stopped can be disabled without a core reset. A band whose enable bit is
+  cleared and set again within one window stores at the close, with the
+  counted cycles in which its valid was high.
 * ``band_enable``, ``window_log2`` and ``lane_offset`` are loaded into the active
   configuration, and the per-tap offsets are recomputed.
 * If a tone commit is pending, all four tone words are loaded together, all four
@@ -219,12 +222,17 @@ that turns a pilot phase difference into rotator phase, set by software from
 the tone spacing. Band 0's skew is zero.
 
 Skew ``b`` is updated at a close only if both band 0 and band ``b`` stored a
-result at that close. While band 0 is disabled, or has not yet stored a result
-since it was enabled, every skew holds its last value, so a phase shift common
-to all pilots never appears as a false skew. The status register shows whether
-band 0 gave the reference at the last close. All updated skews change
-together, once per window, and they start a coder update (a skew update)
-whenever at least one of them changed.
+result at that close. Because a band that becomes active restarts every history
+(section Window), the running sums of all bands that store cover the same
+windows, so a phase shift common to all pilots cancels in every difference and
+never appears as a false skew. While band 0 is disabled, or has not yet stored a
+result since it was enabled, every skew holds its last value. After a band
+returns, no skew moves at the close at which it becomes active, and at the next
+close every skew of a storing band is taken from the windows since then. The
+status register shows whether band 0 gave the reference at the last close. All
+updated skews change together, once per window. Lafayette-CDR interface,
+section When register effects are seen, gives when a skew update reaches the
+coder.
 
 Mueller-Muller detector and loop filter
 ---------------------------------------
@@ -594,8 +602,7 @@ repair, and free in the ``shift`` mode's constraints, which time it.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ef5abd2``, the last commit that changed
-``rtl/``. The first full pass and its sign-off run found no functional fault:
+The RTL was frozen at commit ``ef5abd2``. The first full pass and its sign-off run found no functional fault:
 bench, coverage, mutants, gate-level simulation and equivalence pass. Its
 timing misses are left to the flow and the ECO stage. Its power misses come
 from how the power divides between the symbol loop, the bands and the clock
@@ -622,6 +629,17 @@ history prefix adder    Synthesis still mapped that single adder as a carry chai
 (``cdr_prefix_adder``)  about 24 cells, and placement missed by 48.7 ps. A Sklansky
                         prefix adder on kept nets holds the tree to five levels, and
                         placement then met within 0.3 ps (flow variant ``pfx``).
+tone commit served at   A second ``TONE_COMMIT`` write that landed at the edge ending
+its close               the close cycle *L* was merged into the request that the core
+(``commit_taken``)      had just taken, and was cleared with it. The pending bit read
+                        0 and the next close did not commit (testbench run
+                        ``core_reset``). The request is now served at the edge that
+                        ends the cycle in which the core takes it.
+every history restarts  A band that became active restarted only its own history, so
+when a band becomes     its running sums covered fewer windows than the other bands'.
+active                  A phase shift common to all pilots while it was away then
+                        appeared as a skew for up to 256 windows (testbench run
+                        ``band_return``).
 ======================  ==============================================================
 
 The outline stays at the freeze's size (``CORE_WIDTH_UM``), and the cells that

@@ -35,6 +35,10 @@ F_BAND_SEED = 20
 F_SYM_SEED = 21
 F_VALID_SEED = 22
 F_END = 30
+F_PILOT_TONE = 32        # 32 to 35, tone word of band b's synthesized pilot (0 selects its table); zeroes its phase
+F_PILOT_PHASE = 36       # 36 to 39, added to band b's pilot phase
+
+NOISE_GAUSSIAN = 0x10    # band noise from 16 random bits per sample, binomial with a deviation of 2 LSB
 
 MARK_WINDOW_LATENCY = 1
 MARK_SYMBOL_LATENCY = 2
@@ -51,6 +55,11 @@ OP_HIST_Q = 3
 OP_WRITE = 4
 OP_WRITE_ABANDON = 5
 OP_READ_ABANDON = 6
+
+# Read checks stated by a run, enforced by the testbench apart from the model's values
+RULE_KEEP = 1            # keep the read data in a slot
+RULE_FIELD = 2           # data AND mask must equal a value
+RULE_NEAR = 3            # data[15:0] within a tolerance of a kept value, modulo 2^16
 
 HIST_WINDOW = 16         # core cycles in which a history readback may be served
 HIST_RESERVE = 20        # core cycles kept free on the read channel after a HIST_I read
@@ -114,6 +123,10 @@ def build_tables():
 
 TABLES = build_tables()
 
+# Synthesized pilots read a cosine of amplitude 60 at the phase's top 10 bits, rounded
+PILOT_AMPLITUDE = 60
+COSINE = [math.floor(PILOT_AMPLITUDE * math.cos(2 * math.pi * i / 1024) + 0.5) for i in range(1024)]
+
 
 def table_index(kind, band):
     return kind * 4 + band
@@ -145,17 +158,25 @@ def _sat8(value):
 
 class Pins:
     __slots__ = ("rst_n", "reg_rst_n", "reg_clk_en", "band_valid", "sym_valid", "_stimulus",
-                 "_band_words", "_sym_words", "_cycle", "_previous_decision")
+                 "_band_words", "_noise_words", "_pilot_phase", "_sym_words", "_cycle", "_previous_decision")
 
     def sample(self, band, lane):
         stimulus = self._stimulus
         word = self._band_words[2 * band + (lane >> 3)]
         noise = 0
         control = stimulus.band_noise
-        if control & 8:
+        if control & NOISE_GAUSSIAN:
+            bits = (self._noise_words[8 * band + (lane >> 1)] >> (16 * (lane & 1))) & 0xFFFF
+            noise = bin(bits).count("1") - 8
+        elif control & 8:
             noise = _sext4((word >> (4 * (lane & 7))) & 15) << (control & 7)
-        table = TABLES[stimulus.table[band]]
-        pilot = table[(16 * self._cycle + lane + stimulus.shift[band]) & 63]
+        tone = stimulus.pilot_tone[band]
+        if tone:
+            phase = (self._pilot_phase[band] + lane * tone) & 0xFFFFFF
+            pilot = COSINE[((phase + (1 << 13)) & 0xFFFFFF) >> 14]
+        else:
+            table = TABLES[stimulus.table[band]]
+            pilot = table[(16 * self._cycle + lane + stimulus.shift[band]) & 63]
         return _sat8(pilot + noise)
 
     def symbols(self):
@@ -189,6 +210,8 @@ class Stimulus:
         self.sym_threshold = 0
         self.table = [table_index(TABLE_ZERO, b) for b in range(4)]
         self.shift = [0] * 4
+        self.pilot_tone = [0] * 4
+        self.pilot_phase = [0] * 4
         self.band_noise = 0
         self.sym_amplitude = 0
         self.sym_isi = 0
@@ -215,6 +238,12 @@ class Stimulus:
             self.table[field - F_TABLE] = value
         elif F_SHIFT <= field < F_SHIFT + 4:
             self.shift[field - F_SHIFT] = value
+        elif F_PILOT_TONE <= field < F_PILOT_TONE + 4:
+            self.pilot_tone[field - F_PILOT_TONE] = value & 0xFFFFFF
+            self.pilot_phase[field - F_PILOT_TONE] = 0
+        elif F_PILOT_PHASE <= field < F_PILOT_PHASE + 4:
+            band = field - F_PILOT_PHASE
+            self.pilot_phase[band] = (self.pilot_phase[band] + value) & 0xFFFFFF
         elif field == F_BAND_NOISE:
             self.band_noise = value
         elif field == F_SYM_AMPLITUDE:
@@ -241,6 +270,10 @@ class Stimulus:
         valid_b = self.valid_rng.next()
         band_next = self.band_rng.next
         pins._band_words = [band_next() for _ in range(8)]
+        pins._noise_words = [band_next() for _ in range(32)] if self.band_noise & NOISE_GAUSSIAN else None
+        pins._pilot_phase = list(self.pilot_phase)
+        for b in range(4):
+            self.pilot_phase[b] = (self.pilot_phase[b] + 16 * self.pilot_tone[b]) & 0xFFFFFF
         sym_next = self.sym_rng.next
         pins._sym_words = [sym_next() for _ in range(6)]
         pins._previous_decision = self.previous_last_decision
@@ -273,7 +306,7 @@ class Stimulus:
 
 class Op:
     def __init__(self, cycle, kind, address, data=0, strobe=0xF, lag=0, ready_lag=0, wait=0,
-                 response=OKAY, expected=(0, 0, 0, 0), follow=0):
+                 response=OKAY, expected=(0, 0, 0, 0), follow=0, rule=0, slot=0):
         self.cycle = cycle
         self.kind = kind
         self.address = address
@@ -285,6 +318,8 @@ class Op:
         self.response = response
         self.expected = list(expected)
         self.follow = follow
+        self.rule = rule
+        self.slot = slot
 
     def encode(self):
         word = (self.cycle & 0xFFFFFFFF) << 224
@@ -296,6 +331,8 @@ class Op:
         word |= (self.wait & 0xF) << 192
         word |= (self.response & 3) << 190
         word |= (self.follow & 1) << 189
+        word |= (self.rule & 0xF) << 185
+        word |= (self.slot & 0xF) << 181
         word |= (self.data & 0xFFFFFFFF) << 128
         for i, value in enumerate(self.expected):
             word |= (value & 0xFFFFFFFF) << (96 - 32 * i)
@@ -322,6 +359,7 @@ class Run:
         self.open_hist_reads = []
         self.flexible_pending = {"read": False, "write": False}
         self.last_hist_i_cycle = -1000
+        self.kept = {}
         self.notes = []
         self.set(F_BAND_SEED, 0x1234567 ^ (seed * 0x9E3779B1 & 0xFFFFFFFF) or 1)
         self.set(F_SYM_SEED, 0x7654321 ^ (seed * 0x85EBCA6B & 0xFFFFFFFF) or 1)
@@ -402,6 +440,20 @@ class Run:
         self.advance_to(self.close_cycles[-1] + offset)
         return self.close_cycles[-1]
 
+    def close_in_phase(self, parity, ahead):
+        """Cycle of the next close at least `ahead` cycles away whose cycle has the given parity."""
+        for _ in range(2):
+            closes, _ = self._future(ahead + (2 << self.model.window_log2))
+            close = min(c for c in closes if c >= self.cycle + ahead)
+            if close % 2 == parity:
+                return close
+            # one cycle with every valid low moves the close by one cycle
+            modes = list(self.stimulus.band_mode)
+            self.bands(0, 0, 0, 0)
+            self.advance(1)
+            self.bands(*modes)
+        raise RuntimeError("%s: no close in phase %d" % (self.name, parity))
+
     def closes(self, number, offset=0):
         for _ in range(number):
             last = self.until_close(offset)
@@ -458,17 +510,39 @@ class Run:
         self.flexible_pending[channel] = False
         return wait
 
-    def read(self, address, ready_lag=0, at=None):
-        """Register read at the next free register edge where its value is settled."""
+    def read(self, address, ready_lag=0, at=None, keep=None, require=None, near=None, settled=True):
+        """Register read at the next free register edge where its value is settled.
+
+        keep: slot that keeps the data; require: (mask, value) of the data; near: (slot, tolerance).
+        These checks are stated by the run and enforced by the testbench, so a model that disagrees
+        with them stops the generation. settled=False reads at the first free edge.
+        """
         assert address not in (HIST_I, HIST_Q)
         start = max(self.read_free, self.cycle if at is None else at)
-        edge = self._wait_edge("read", start, lambda e: self.model.read_settled(address))
+        check = (lambda e: self.model.read_settled(address)) if settled else (lambda e: True)
+        edge = self._wait_edge("read", start, check)
+        assert at is None or settled or edge == at, "%s: read slot taken" % self.name
         response, data = self.model.read(address)
         wait = self._flexible("read")
         if wait:
             assert address in (WINDOW, CONTROL, HIST_SELECT, LOOP_GAIN)
-        self.ops.append(Op(edge, OP_READ, address, ready_lag=ready_lag, wait=wait,
-                           response=response, expected=(data, 0, 0, 0)))
+        rule, slot, operand, value = 0, 0, 0, 0
+        if keep is not None:
+            rule, slot = RULE_KEEP, keep
+            self.kept[keep] = data
+        elif require is not None:
+            rule, (operand, value) = RULE_FIELD, require
+            if data & operand != value:
+                raise RuntimeError("%s: %03x reads %08x in the model, where %08x of it must be %08x"
+                                   % (self.name, address, data, operand, value))
+        elif near is not None:
+            rule, (slot, operand) = RULE_NEAR, near
+            distance = cdr.signed(data - self.kept[slot], 16)
+            if abs(distance) > operand:
+                raise RuntimeError("%s: %03x reads %d in the model, %d from slot %d"
+                                   % (self.name, address, cdr.signed(data, 16), distance, slot))
+        self.ops.append(Op(edge, OP_READ, address, data=operand, ready_lag=ready_lag, wait=wait,
+                           response=response, expected=(data, value, 0, 0), rule=rule, slot=slot))
         self.read_free = edge + 4 + 2 * ready_lag + 2 * wait
         self._simulate()
         return data
@@ -654,6 +728,17 @@ class Run:
         self._simulate(writes=[staged])
         return response, read_value
 
+    def write_exact(self, address, data, edge):
+        """Write that lands at exactly this register edge, whatever the close timing."""
+        assert edge == self.next_reg_edge(edge) and edge >= max(self.write_free, self.cycle)
+        self.advance_to(edge)
+        assert not self._flexible("write")
+        response, staged = self.model.write(address, data, 0xF)
+        self.ops.append(Op(edge, OP_WRITE, address, data, response=response))
+        self.write_free = edge + 4
+        self._simulate(writes=[staged])
+        return response
+
     def loop_write(self, address, data):
         """Loop gain or freeze change, with the detector pipeline empty around it."""
         mode = self.stimulus.sym_mode
@@ -705,6 +790,15 @@ class Run:
         self.nco_start = self.cycle + 2
         self.advance(4)
 
+    def restart(self, configure):
+        """Core reset in mid-run, with a new configuration written while it is held."""
+        self.set(F_RST_N, 0)
+        self.advance(8)
+        configure(self)
+        self.set(F_RST_N, 1)
+        self.nco_start = self.cycle + 2
+        self.advance(4)
+
     def configure(self, enable=0xF, window_log2=10, lane_offset=0, tones=None, gains=0x0110,
                   scales=(0x1000, 0x1000, 0x1000), freeze=0):
         tones = tones or [tone_word(m) for m in TONE_CYCLES]
@@ -720,6 +814,17 @@ class Run:
             if scales[b - 1] != 0x1000:
                 self.write(SKEW_SCALE[b], scales[b - 1])
         self.write(CONTROL, enable | (freeze << 8))
+
+    def tone_pilots(self, tones, turns):
+        """Synthesized pilots at the given tone words, with phases in turns against the NCOs."""
+        for b in range(4):
+            # the pilot phase counts from this cycle, the NCO from its start
+            offset = math.floor(turns[b] * (1 << 24) + 0.5) + 16 * tones[b] * (self.cycle - self.nco_start)
+            self.set(F_PILOT_TONE + b, tones[b], F_PILOT_PHASE + b, offset & 0xFFFFFF)
+
+    def shift_pilots(self, turn_fraction):
+        for b in range(4):
+            self.set(F_PILOT_PHASE + b, turn_fraction & 0xFFFFFF)
 
     def traffic(self, bands=0xF, symbols=True, amplitude=16, isi=0, band_noise=0x9, sym_noise=0x9):
         self.bands(*[int((bands >> b) & 1) for b in range(4)])
@@ -737,11 +842,15 @@ class Run:
 
     # OUTPUT
 
-    def finish(self, tail=40):
+    def settle(self, tail=40):
+        """Run on until every transfer is answered and the codes have followed the last update."""
         self.advance(tail)
         self.advance_to(max(self.read_free, self.write_free, self.cycle) + 24)
         if self.open_hist_reads:
             self.advance(HIST_WINDOW + 2)
+
+    def finish(self, tail=40):
+        self.settle(tail)
         self.controls.append((self.cycle, F_END, self.cycle))
         output = self.model.outputs()
         if output != self.previous_output:
@@ -935,7 +1044,96 @@ def run_core_reset(run):
     run.core_reset(10)
     run.closes(4, 30)
     run.read_status_all()
+    run.settle()
+
+    # commit requests at the close and around the release
+    commit_requests(run)
     run.finish()
+
+
+def commit_requests(run):
+    # The commit request is read in the close's last counted cycle L. A request that lands at the
+    # end of L is for the next close, one that lands earlier joins the request already pending.
+    run.restart(lambda r: r.configure(enable=0xF, window_log2=5))
+    run.pilots(TABLE_NORMAL, shifts=[0, 3, 6, 9])
+    run.traffic()
+    run.closes(3, 30)
+    run.read_status_all()
+    normal = [tone_word(m) for m in TONE_CYCLES]
+    retuned = [tone_word(m + 2) for m in TONE_CYCLES]
+
+    def fills(count):
+        # the bands pause, so that no close falls among the reads
+        run.bands(0, 0, 0, 0)
+        run.advance(24)
+        for b in range(4):
+            run.read(BAND_STATUS[b], require=(0x1FF, count))
+        run.bands(1, 1, 1, 1)
+
+    def scenario(parity, landing, first_table, tones):
+        last = run.close_in_phase(parity, 40)
+        run.write_exact(TONE_COMMIT, 1, run.next_reg_edge(last - 26))
+        run.read(TONE_COMMIT, require=(1, 1))
+        run.write_exact(TONE_COMMIT, 1, last + landing)
+        run.advance_to(last + 1)
+        assert run.close_cycles[-1] == last
+        run.pilots(first_table)
+        if landing >= 0:
+            run.read(TONE_COMMIT, require=(1, 1), settled=False)
+        for b in range(4):
+            run.write(TONE_WORD[b], tones[b])
+        run.read(STATUS, require=(0x20, 0x20 if landing >= 0 else 0))
+        run.read(TONE_COMMIT, require=(1, int(landing >= 0)))
+        assert run.until_close(0) == last + 32
+        if landing >= 0:
+            run.pilots(TABLE_RETUNED if tones == retuned else TABLE_NORMAL)
+            fills(0)
+            run.read(TONE_COMMIT, require=(1, 0))
+            run.read(STATUS, require=(0x20, 0))
+            run.until_close(0)
+        fills(1)
+        run.read_status_all()
+
+    # landing at the end of L, in the phase where a register edge ends L
+    scenario(0, 0, TABLE_NORMAL, retuned)
+    run.closes(2, 30)
+
+    # landings at the ends of L - 1 and L + 1, in the other phase
+    scenario(1, -1, TABLE_RETUNED, normal)
+    run.closes(2, 30)
+    scenario(1, 1, TABLE_NORMAL, retuned)
+    run.closes(2, 30)
+
+    # one-cycle core reset with a request waiting, in both phases
+    for phase in (0, 1):
+        run.until_close(6)
+        run.write(TONE_COMMIT, 1)
+        run.advance_to(run.ops[-1].cycle + 2 + phase)
+        run.core_reset(1)
+        run.read(TONE_COMMIT, require=(1, 0))
+        run.read(STATUS, require=(0x20, 0))
+        run.until_close(0)
+        fills(1)
+        run.read_status_all()
+
+    # requests around edge k of the release, the first edge that samples rst_n high
+    for phase, landing in ((0, 0), (0, 2), (1, -1), (1, 1)):
+        run.until_close(6)
+        run.set(F_RST_N, 0)
+        run.advance(8)
+        release = run.next_reg_edge(run.cycle) + phase
+        if landing < 0:
+            run.write_exact(TONE_COMMIT, 1, release + landing)
+        run.advance_to(release)
+        run.set(F_RST_N, 1)
+        if landing >= 0:
+            run.write_exact(TONE_COMMIT, 1, release + landing)
+        taken = landing <= 0
+        run.read(TONE_COMMIT, require=(1, 0 if taken else 1))
+        run.until_close(0)
+        fills(1 if taken else 0)
+        run.read(TONE_COMMIT, require=(1, 0))
+        run.read_status_all()
 
 
 def run_reg_reset(run):
@@ -1267,7 +1465,89 @@ def run_band_return(run):
     run.closes(3, 30)
     run.read_status_all()
     run.notes.append("skews after retune %s" % run.model.skew[1:])
+    run.settle()
+
+    # a phase shift common to every pilot while band 0, then bands 2 and 3, are away
+    shift_while_away(run, leaving=0x1)
+    shift_while_away(run, leaving=0xC)
     run.finish()
+
+
+SHIFT_TONES = (0x0A3D71, 0x11EB85, 0x1999A0, 0x2147AE)
+SHIFT_TURNS = (0.0, 0.1, 0.2, 0.3)
+# One window of 32 samples keeps part of each pilot's image at twice its tone. For band 2's tone
+# the image sums to 1.6 of 32, up to 530 units of phase, and the noise adds about 120 units rms to
+# a difference. A history that mixes windows from before a quarter-turn shift is off by thousands.
+ONE_WINDOW_TOLERANCE = 1024
+SKEW_TOLERANCE = 300
+
+
+def shift_while_away(run, leaving):
+    def configure(r):
+        # unit scales, so that each skew is the pilot phase difference itself
+        for b in (1, 2, 3):
+            r.write(SKEW_SCALE[b], 0x1000)
+        r.configure(enable=0xF, window_log2=5, tones=list(SHIFT_TONES))
+
+    run.restart(configure)
+    run.tone_pilots(SHIFT_TONES, SHIFT_TURNS)
+    run.traffic(symbols=False, band_noise=NOISE_GAUSSIAN)
+    staying = 0xF & ~leaving
+    reference = 0x10 if staying & 1 else 0
+
+    def quiet(*reads):
+        # the bands pause, so that no close falls among the reads
+        run.bands(0, 0, 0, 0)
+        run.advance(24)
+        for address, rule in reads:
+            run.read(address, **rule)
+        run.bands(1, 1, 1, 1)
+
+    def fills(count):
+        return [(BAND_STATUS[b], {"require": (0x1FF, count)}) for b in range(4)]
+
+    def skews(slots, tolerance):
+        return [(SKEW[b], {"near": (slots[b], tolerance)}) for b in (1, 2, 3)]
+
+    # full histories
+    while min(run.model.fill) < 256:
+        run.until_close(0)
+    run.closes(4)
+    quiet(*fills(256), *[(SKEW[b], {}) for b in (1, 2, 3)])
+    for b in (1, 2, 3):
+        expected = round((SHIFT_TURNS[b] - SHIFT_TURNS[0]) * (1 << 16))
+        assert abs(cdr.signed(run.model.skew[b] - expected, 16)) < SKEW_TOLERANCE, "pilot skew not measured"
+    before = [cdr.signed(run.model.skew[b], 16) for b in (1, 2, 3)]
+    run.notes.append("bands %x away, skews before %s" % (leaving, before))
+
+    # bands leave, and the skews they leave with are kept
+    run.write(CONTROL, staying)
+    run.until_close(0)
+    assert sum(1 << b for b in range(4) if run.model.active[b]) == staying
+    quiet(*[(SKEW[b], {"keep": b}) for b in (1, 2, 3)], (STATUS, {"require": (0x1F, staying | reference)}))
+
+    # a phase shift common to every pilot, two windows later
+    run.closes(2, 16)
+    run.shift_pilots(1 << 22)
+
+    # the bands return two windows after that
+    run.closes(2)
+    quiet((SKEW[1], {"keep": 4}))
+    run.write(CONTROL, 0xF)
+    run.until_close(0)
+    assert all(run.model.active)
+
+    # no skew moves at the close at which they become active, and every history restarts
+    quiet(*skews({1: 4, 2: 2, 3: 3}, 0), (STATUS, {"require": (0x1F, 0x0F)}), *fills(0))
+
+    # at the next close the skews come from that one window, clear of the shift
+    run.until_close(0)
+    quiet(*skews({1: 1, 2: 2, 3: 3}, ONE_WINDOW_TOLERANCE), (STATUS, {"require": (0x1F, 0x1F)}), *fills(1))
+    run.notes.append("after 1 window %s" % [cdr.signed(run.model.skew[b] - run.kept[b], 16) for b in (1, 2, 3)])
+    run.closes(7)
+    quiet(*skews({1: 1, 2: 2, 3: 3}, SKEW_TOLERANCE), *fills(8))
+    run.notes.append("after 8 %s" % [cdr.signed(run.model.skew[b] - run.kept[b], 16) for b in (1, 2, 3)])
+    run.read_status_all()
 
 
 def run_lanes(run):
@@ -1407,6 +1687,11 @@ def write_tables(directory):
         handle.write("// table kind * 4 + band, 64 samples each\n")
         for table in TABLES:
             handle.write(" ".join("%02x" % (value & 0xFF) for value in table) + "\n")
+    with open(os.path.join(directory, "pilot_cosine.mem"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.write("// cosine of amplitude %d, 1,024 steps a turn\n" % PILOT_AMPLITUDE)
+        for row in range(16):
+            handle.write(" ".join("%02x" % (value & 0xFF) for value in COSINE[64 * row:64 * row + 64]) + "\n")
 
 
 def main():

@@ -423,7 +423,10 @@ class CdrModel:
     _code_updated = 0
 
     def _close(self, c, commit, enable):
-        stored = [self.active[b] and bool((enable >> b) & 1) and not commit for b in range(4)]
+        # A band that becomes active restarts every history, so that all running sums cover the same windows.
+        becoming_active = any(bool((enable >> b) & 1) and not self.active[b] for b in range(4))
+        restart = commit or becoming_active
+        stored = [self.active[b] and bool((enable >> b) & 1) and not restart for b in range(4)]
         results = [(self.acc_i[b], self.acc_q[b], self.acc_saturated[b]) for b in range(4)]
         close = {"stored": stored, "results": results, "phases": [0] * 4, "cycle": c}
         self._schedule(c + 5, ORDER_HISTORY, self._history_update, close)

@@ -40,6 +40,7 @@ module cdr_regfile #(
   // TONE COMMIT AND HISTORY READBACK
   output logic         commit_request,
   input  logic         commit_ack,
+  input  logic         commit_taken,
   output logic         hist_request,
   output logic [1:0]   hist_band,
   output logic [7:0]   hist_age,
@@ -294,9 +295,11 @@ module cdr_regfile #(
   end
 
   // TONE COMMIT
-  // The request is a level that stays high until the core acknowledges it, and a new one waits until the acknowledge has fallen.
+  // The request is a level that stays high until the core acknowledges it, and a new one waits
+  // until the acknowledge has fallen. The core takes a request in the cycle of its close, so the
+  // request is served at the edge that ends that cycle, and a write landing at that edge is a new one.
   assign commit_write = write_fire & (write_address == AddrToneCommit) & write_strobe[0] & write_data[0];
-  assign commit_served = commit_request & commit_ack;
+  assign commit_served = commit_request & (commit_ack | commit_taken);
   assign commit_pending_next = commit_write | (commit_pending & ~commit_served);
 
   always_ff @(posedge reg_clk) begin

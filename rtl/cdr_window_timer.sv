@@ -8,6 +8,7 @@ module cdr_window_timer (
   input  logic [3:0]  window_log2_next,  // WINDOW register
   input  logic        commit_request,    // register domain level
   output logic        commit_ack,
+  output logic        commit_taken,      // cycle L of a commit
   output logic [3:0]  band_active,
   output logic        count_flag,
   output logic        config_load,
@@ -25,6 +26,7 @@ module cdr_window_timer (
   logic [3:0] close_delay_q;
   logic       close;
   logic       commit_now;
+  logic       band_join;
   logic       config_clk;
 
   // COUNTED CYCLE
@@ -33,6 +35,7 @@ module cdr_window_timer (
 
   assign close = count_flag & last_count_q;
   assign commit_now = close & commit_request & ~commit_ack;
+  assign commit_taken = commit_now;
   assign config_load = close | core_reset;
   assign nco_restart = commit_now | core_reset;
 
@@ -78,6 +81,10 @@ module cdr_window_timer (
   end
 
   // ACTIVE CONFIGURATION
+  // A band that becomes active restarts every history, so that the running sums of all bands
+  // that store always cover the same windows and a phase shift common to all pilots cancels.
+  assign band_join = |(band_enable & ~band_active);
+
   cdr_clock_gate u_config_gate (
     .clk         (clk),
     .enable      (config_load),
@@ -90,7 +97,7 @@ module cdr_window_timer (
       store <= '0;
       close_count <= '0;
     end else begin
-      store <= band_active & band_enable & {4{~commit_now}};
+      store <= band_active & band_enable & {4{~commit_now & ~band_join}};
       close_count <= close_count + 16'd1;
     end
     band_active <= band_enable;

@@ -64,6 +64,7 @@ module lafayette_cdr #(
   logic [47:0]  skew_scale;
   logic         commit_request;
   logic         commit_ack;
+  logic         commit_taken;
   logic         hist_request;
   logic [1:0]   hist_band;
   logic [7:0]   hist_age;
@@ -161,6 +162,7 @@ module lafayette_cdr #(
     .skew_scale      (skew_scale),
     .commit_request  (commit_request),
     .commit_ack      (commit_ack),
+    .commit_taken    (commit_taken),
     .hist_request    (hist_request),
     .hist_band       (hist_band),
     .hist_age        (hist_age),
@@ -188,6 +190,7 @@ module lafayette_cdr #(
     .window_log2_next (window_log2),
     .commit_request   (commit_request),
     .commit_ack       (commit_ack),
+    .commit_taken     (commit_taken),
     .band_active      (band_active),
     .count_flag       (count_flag),
     .config_load      (config_load),

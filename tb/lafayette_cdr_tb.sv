@@ -7,6 +7,7 @@ module lafayette_cdr_tb;
   localparam int CODE_DEPTH = 16384;
   localparam int AXI_DEPTH = 2048;
   localparam int TABLE_DEPTH = 24 * 64;
+  localparam int COSINE_DEPTH = 1024;
   localparam logic [31:0] MAGIC = 32'hC0DE_C0DE;
   localparam logic [31:0] LAST = 32'hFFFF_FFFF;
 
@@ -27,6 +28,8 @@ module lafayette_cdr_tb;
   localparam int F_SYM_SEED = 21;
   localparam int F_VALID_SEED = 22;
   localparam int F_END = 30;
+  localparam int F_PILOT_TONE = 32;
+  localparam int F_PILOT_PHASE = 36;
 
   localparam int MARK_WINDOW_LATENCY = 1;
   localparam int MARK_SYMBOL_LATENCY = 2;
@@ -42,6 +45,10 @@ module lafayette_cdr_tb;
   localparam int OP_WRITE = 4;
   localparam int OP_WRITE_ABANDON = 5;
   localparam int OP_READ_ABANDON = 6;
+
+  localparam int RULE_KEEP = 1;
+  localparam int RULE_FIELD = 2;
+  localparam int RULE_NEAR = 3;
 
   localparam int HIST_LIMIT = 18;        // core cycles from the address edge to a history response
   localparam int ABANDON_LIMIT = 60;     // core cycles an abandoned transfer may wait for its reset
@@ -119,6 +126,7 @@ module lafayette_cdr_tb;
   logic [63:0]  code_mem [CODE_DEPTH];
   logic [255:0] axi_mem [AXI_DEPTH];
   logic [7:0]   table_mem [TABLE_DEPTH];
+  logic [7:0]   cosine_mem [COSINE_DEPTH];
 
   string test_name;
   real   period_ns;
@@ -166,7 +174,9 @@ module lafayette_cdr_tb;
   logic [7:0]  sym_threshold;
   int          table_select [4];
   int          table_shift [4];
-  logic [3:0]  band_noise;
+  logic [23:0] pilot_tone [4];
+  logic [23:0] pilot_phase [4];
+  logic [4:0]  band_noise;
   logic [3:0]  sym_noise;
   int          sym_amplitude;
   int          sym_isi;
@@ -209,7 +219,7 @@ module lafayette_cdr_tb;
       F_BAND_THRESHOLD: band_threshold = value[7:0];
       F_SYM_MODE:       sym_mode = value[1:0];
       F_SYM_THRESHOLD:  sym_threshold = value[7:0];
-      F_BAND_NOISE:     band_noise = value[3:0];
+      F_BAND_NOISE:     band_noise = value[4:0];
       F_SYM_AMPLITUDE:  sym_amplitude = int'($signed(value[7:0]));
       F_SYM_ISI:        sym_isi = int'($signed(value[7:0]));
       F_SYM_NOISE:      sym_noise = value[3:0];
@@ -223,6 +233,11 @@ module lafayette_cdr_tb;
           table_select[field - F_TABLE] = int'(value);
         end else if (field >= F_SHIFT && field < F_SHIFT + 4) begin
           table_shift[field - F_SHIFT] = int'(value);
+        end else if (field >= F_PILOT_TONE && field < F_PILOT_TONE + 4) begin
+          pilot_tone[field - F_PILOT_TONE] = value[23:0];
+          pilot_phase[field - F_PILOT_TONE] = '0;
+        end else if (field >= F_PILOT_PHASE && field < F_PILOT_PHASE + 4) begin
+          pilot_phase[field - F_PILOT_PHASE] += value[23:0];
         end else begin
           fail($sformatf("unknown control field %0d", field));
         end
@@ -258,7 +273,9 @@ module lafayette_cdr_tb;
     logic [31:0] valid_a;
     logic [31:0] valid_b;
     logic [31:0] band_word [8];
+    logic [31:0] noise_word [32];
     logic [31:0] sym_word [6];
+    logic [23:0] phase;
     logic [1:0]  decision;
     int          level;
     int          last_level;
@@ -283,6 +300,12 @@ module lafayette_cdr_tb;
       band_rng = xorshift(band_rng);
       band_word[i] = band_rng;
     end
+    if (band_noise[4]) begin
+      for (int i = 0; i < 32; i++) begin
+        band_rng = xorshift(band_rng);
+        noise_word[i] = band_rng;
+      end
+    end
     for (int i = 0; i < 6; i++) begin
       sym_rng = xorshift(sym_rng);
       sym_word[i] = sym_rng;
@@ -299,13 +322,22 @@ module lafayette_cdr_tb;
       band_valid[b] = bit_valid;
       for (int k = 0; k < 16; k++) begin
         noise = 0;
-        if (band_noise[3]) begin
+        if (band_noise[4]) begin
+          // binomial over 16 random bits, a deviation of 2 LSB
+          noise = $countones(noise_word[8 * b + k / 2][16 * (k % 2) +: 16]) - 8;
+        end else if (band_noise[3]) begin
           noise = sext4(band_word[2 * b + k / 8][4 * (k % 8) +: 4]) <<< band_noise[2:0];
         end
-        index = table_select[b] * 64 + ((16 * cycle + k + table_shift[b]) & 63);
-        pilot = int'($signed(table_mem[index]));
+        if (pilot_tone[b] != '0) begin
+          phase = pilot_phase[b] + 24'(k) * pilot_tone[b] + 24'h00_2000;
+          pilot = int'($signed(cosine_mem[phase[23:14]]));
+        end else begin
+          index = table_select[b] * 64 + ((16 * cycle + k + table_shift[b]) & 63);
+          pilot = int'($signed(table_mem[index]));
+        end
         band_sample[128 * b + 8 * k +: 8] = sat8(pilot + noise);
       end
+      pilot_phase[b] += {pilot_tone[b][19:0], 4'b0000};
     end
 
     // symbols
@@ -399,6 +431,8 @@ module lafayette_cdr_tb;
     int          wait_edges;
     logic [1:0]  response;
     bit          follow;                 // raised as soon as the channel is free, from its cycle on
+    int          rule;
+    int          slot;
     logic [31:0] data;
     logic [31:0] expected [4];
   } op_t;
@@ -414,6 +448,8 @@ module lafayette_cdr_tb;
     op.wait_edges = int'(word[195:192]);
     op.response = word[191:190];
     op.follow = word[189];
+    op.rule = int'(word[188:185]);
+    op.slot = int'(word[184:181]);
     op.data = word[159:128];
     for (int i = 0; i < 4; i++) begin
       op.expected[i] = word[127 - 32 * i -: 32];
@@ -516,6 +552,45 @@ module lafayette_cdr_tb;
     return data == read_op.expected[0];
   endfunction
 
+  // READ RULES
+
+  logic [31:0] kept [16];
+  bit          kept_valid [16];
+
+  // Rules state what the specification requires of a read, so they hold apart from the model's values.
+  task automatic check_rule(input logic [31:0] data);
+    logic [15:0] difference;
+    int          distance;
+
+    case (read_op.rule)
+      RULE_KEEP: begin
+        kept[read_op.slot] = data;
+        kept_valid[read_op.slot] = 1'b1;
+      end
+      RULE_FIELD: begin
+        if ((data & read_op.data) !== read_op.expected[1]) begin
+          fail($sformatf("read of %03h: %08h under mask %08h, required %08h", read_op.address, data,
+                         read_op.data, read_op.expected[1]));
+        end
+      end
+      RULE_NEAR: begin
+        difference = data[15:0] - kept[read_op.slot][15:0];
+        distance = int'($signed(difference));
+        $display("read of %03h: %0d, %0d from kept %0d", read_op.address, int'($signed(data[15:0])),
+                 distance, int'($signed(kept[read_op.slot][15:0])));
+        if (!kept_valid[read_op.slot]) begin
+          fail($sformatf("read of %03h compared with slot %0d, which holds no value", read_op.address,
+                         read_op.slot));
+        end else if (distance > int'(read_op.data) || distance < -int'(read_op.data)) begin
+          fail($sformatf("read of %03h: %0d is %0d from the kept %0d, beyond %0d", read_op.address,
+                         int'($signed(data[15:0])), distance, int'($signed(kept[read_op.slot][15:0])),
+                         read_op.data));
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   // handshakes at a register clock edge, from the outputs sampled before it
   task automatic register_edge();
     int edge_cycle;
@@ -568,6 +643,9 @@ module lafayette_cdr_tb;
       end
       if (read_op.kind == OP_HIST_I) begin
         hist_q = previous_rdata == read_op.expected[0] ? read_op.expected[1] : read_op.expected[3];
+      end
+      if (read_op.kind == OP_READ) begin
+        check_rule(previous_rdata);
       end
       have_read_response = 1'b1;
       last_rdata = previous_rdata;
@@ -825,6 +903,7 @@ module lafayette_cdr_tb;
     for (int i = 0; i < CODE_DEPTH; i++) code_mem[i] = '1;
     for (int i = 0; i < AXI_DEPTH; i++) axi_mem[i] = '1;
     for (int i = 0; i < TABLE_DEPTH; i++) table_mem[i] = '0;
+    for (int i = 0; i < COSINE_DEPTH; i++) cosine_mem[i] = '0;
     control_mem[0] = '0;
     code_mem[0] = '0;
     axi_mem[0] = '0;
@@ -833,6 +912,7 @@ module lafayette_cdr_tb;
     $readmemh({prefix, "_codes.mem"}, code_mem);
     $readmemh({prefix, "_axi.mem"}, axi_mem);
     $readmemh("tests/cases/pilot_tables.mem", table_mem);
+    $readmemh("tests/cases/pilot_cosine.mem", cosine_mem);
     if (control_mem[0][71:40] != MAGIC || code_mem[0][63:32] != MAGIC || axi_mem[0][255:224] != MAGIC) begin
       $display("BENCH FAIL case files of %s missing or unreadable", test_name);
       $finish;
@@ -877,6 +957,12 @@ module lafayette_cdr_tb;
     for (int b = 0; b < 4; b++) begin
       table_select[b] = 0;
       table_shift[b] = 0;
+      pilot_tone[b] = '0;
+      pilot_phase[b] = '0;
+    end
+    for (int i = 0; i < 16; i++) begin
+      kept[i] = '0;
+      kept_valid[i] = 1'b0;
     end
     window_mark = -1;
     symbol_mark = -1;
