@@ -325,8 +325,9 @@ At power-up, the chip should follow the testbench's sequence:
    history after 256 windows.
 
 No control output is unknown in the 2,400 cycles after reset
-(``check-startup``). No minimum reset width is
-specified. The shortest resets that the testbench applies are 10 core cycles
+(``check-startup``). ``rst_n`` must stay low for at least two ``clk``
+cycles, and ``reg_rst_n`` for at least two ``reg_clk`` cycles (four ``clk``
+cycles) while ``reg_clk_en`` toggles. The shortest resets that the testbench applies are 10 core cycles
 on ``rst_n`` and 6 core cycles on ``reg_rst_n``.
 
 Either reset can be asserted alone:

@@ -37,7 +37,8 @@ Inputs are sampled and outputs change only at ``reg_clk`` edges, which are the
 
 Every output is driven by a register. Between updates ``rot_code`` holds its
 value with ``rot_valid`` low. ``s_axi_rdata``, ``s_axi_rresp`` and
-``s_axi_bresp`` hold the last response's values while their VALID is low.
+``s_axi_bresp`` hold the last response's values while their VALID is low, and
+a register reset sets them to zero and OKAY.
 
 Band and symbol inputs
 ----------------------
@@ -112,15 +113,20 @@ address   name              type  reset    fields
 0x084     ``ROT_CODE``      RO             [27:0] the four codes as at the ``rot_code`` port
 0x090     ``HIST_SELECT``   RW    0        [7:0] age (0 is the newest result), [9:8] band
 0x094     ``HIST_I``        RO             I of the selected result; the read also latches Q
-0x098     ``HIST_Q``        RO             Q latched by the last ``HIST_I`` read
+0x098     ``HIST_Q``        RO             Q latched by the last ``HIST_I`` read; zero after a register reset
+                                           and after a ``HIST_I`` read that ends with SLVERR
 ========  ================  ====  =======  ============================================================
 
 ``band_enable``, ``window_log2`` and ``lane_offset`` are loaded into the core at
 the next window close. Tone words are loaded only by a commit. Writing 1 to
-``TONE_COMMIT`` sets the pending bit, and the bit clears within two ``reg_clk``
-cycles after the core has loaded all four tone words at a window close. A core reset also loads them and
-clears the bit. Writing 0 has no effect. ``LOOP_GAIN`` and ``loop_freeze`` act
-in the next core cycle.
+``TONE_COMMIT`` sets the pending bit, and the core takes the request at the next
+window close, where it loads all four tone words. The bit clears at the first
+``reg_clk`` edge from the end of that close's cycle *L* on, and a write of 1
+that lands at that edge is a new request for the following close. A core reset
+also loads them and clears the bit. A request that lands up to and including
+edge *k* of the release (the first ``clk`` edge that samples ``rst_n`` high) is
+taken by the reset, and a later one waits for the first close. Writing 0 has no
+effect. ``LOOP_GAIN`` and ``loop_freeze`` act in the next core cycle.
 
 ``PHASE``, ``SKEW``, ``BAND_STATUS`` and the reference bit are final 24 core
 cycles after the last sample of a window. A ``HIST_I`` read of an age at or
@@ -152,7 +158,11 @@ band 0 disabled                                 every skew holds, ``STATUS[4]`` 
 skew update and symbol update in one cycle      one coder update, at most one step per code
 register reset during a transfer                the transfer is abandoned with no response
 core reset during a transfer                    register transfers complete; a ``HIST_I`` read ends with
-                                                SLVERR and zero data
+                                                SLVERR and zero data if ``STATUS[6]`` is set at its
+                                                address handshake or at the ``reg_clk`` edge that loads
+                                                its response; a response already given stays
+``HIST_SELECT`` written while a ``HIST_I`` read  the read uses the value held before its address
+is under way                                    handshake edge
 ``reg_clk_en`` high in two consecutive cycles   not allowed; the testbench flags it as an error
 ==============================================  ==========================================================
 
@@ -163,10 +173,10 @@ Cycles are core cycles. *L* is the cycle in which the last counted sample of a
 window is at the pins, as in the specification's pipeline table, and a write
 "lands" at the ``reg_clk`` edge at which it takes effect.
 
-* ``band_enable``, ``window_log2``, ``lane_offset`` and the commit request are
-  read in cycle *L*, so a write that lands at the end of *L* - 1 or earlier
-  applies at that close. A cleared ``band_enable`` bit leaves the window count
-  from the cycle after it lands.
+* ``band_enable``, ``window_log2``, ``lane_offset``, the commit request and the
+  tone words that a commit loads are read in cycle *L*, so a write that lands
+  at the end of *L* - 1 or earlier applies at that close. A cleared
+  ``band_enable`` bit leaves the window count from the cycle after it lands.
 * ``STATUS[3:0]`` and the close count change at the end of cycle *L*. The core
   is reset and loads the active configuration (``band_enable`` included) in
   every cycle while ``STATUS[6]`` is set, so enabled bands are active from the
@@ -182,8 +192,9 @@ window is at the pins, as in the specification's pipeline table, and a write
   integrator in cycle *t* + 5 and by the joint phase in cycle *t* + 6. A valid
   symbol cycle while the loop is frozen still makes a coder update.
 * ``SKEW_SCALE`` is read by the scale stage between cycles *L* + 16 and
-  *L* + 21. A write that lands in those cycles may apply to this update or the
-  next one.
+  *L* + 21. A write that lands at the end of *L* + 15 or earlier applies to this
+  update, one that lands at the end of *L* + 21 or later to the next, and one in
+  between to either.
 * A register read or write gets its response in the ``reg_clk`` cycle after its
   last handshake. A ``HIST_I`` read gets its response within ten ``reg_clk``
   cycles. ``JOINT_PHASE`` and ``ROT_CODE`` read the value of the core cycle
