@@ -68,6 +68,12 @@ set_input_delay {*}$outside -max $half_period [get_ports {reg_clk_en scan_en sca
 set_input_delay {*}$outside -min 0 [get_ports {reg_clk_en scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $half_period [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+# The flow's view takes scan_en 25 ps early for hold, so that hold repair leaves that margin
+# at the test enables next to its port buffer. After routing, some of their clocks came 25 ps
+# later at SS than the tree stage had estimated (run t23), and the shift mode times this hold.
+if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
+  set_input_delay {*}$outside -min -25 [get_ports scan_en]
+}
 
 # asynchronous resets
 set_input_delay {*}$outside -max $half_period [get_ports {rst_n reg_rst_n}]

@@ -413,7 +413,14 @@ Timing exceptions are few, and each has its reason beside it in the constraints:
   the launch edge. After its 470.5 ps input delay, 2,352.5 ps are left, less
   than the 2,500 ps that ``shift`` allows. This is safe because ``scan_en`` is
   constant in functional operation and changes only between shift and capture.
-  Sign-off reads the ``func`` constraints without this exception.
+  The same view takes ``scan_en`` 25 ps early for hold, so that hold repair
+  leaves that margin at the test enables next to its port buffer, where routing
+  moved some clocks 25 ps later at SS than the tree stage had estimated. Sign-off
+  reads the ``func`` constraints without these settings.
+
+Hold is repaired after the clock tree at FF with a 15 ps margin, and then at SS
+with a 5 ps margin, each corner in a session of its own. At SS the tree's skew
+grows faster than a short path's delay.
 
 The critical paths are the valid pins into the input capture gates, the 8x8
 multipliers, the two stages of the 32-term detector sum, the CORDIC stages of two
@@ -579,6 +586,26 @@ detector capture registers         15 ps    The 320 symbol bits have no minimum 
                                             that port registers may lie from the mean, so
                                             the lead is 15 ps.
 =================================  =======  ==================================================
+
+A few flops are clocked late on purpose, through one ``BUFx2`` below their leaf
+(``CLOCK_LAG_FLOPS``), where setup repair cannot close the path into them and
+every path out of them has time to spare. ``check-clock`` leaves them out of
+the flop skew as well and reports their offset as the group ``lagged``:
+
+====================================  ==================================================
+flops                                 reason
+====================================  ==================================================
+loop filter ``proportional_q[12]``    The path from ``kp`` through the 16x8 multiplier
+to ``proportional_q[23]``             missed by 24 ps at SS after routing in the first
+                                      layout of this RTL, with every cell on it already
+                                      SLVT, while every path out of these registers had
+                                      173 ps or more to spare. The lower bits have short
+                                      paths in, which a lag would turn into hold misses.
+CORDIC ``x_q[29]`` to ``x_q[33]`` of  The two add-subtract iterations into these bits,
+pairs 1 and 2, ``x_q[31]`` to         behind the previous pair's sign register, missed
+``x_q[33]`` of pair 4                 by up to 12.4 ps at SS in the same layout, with
+                                      26 ps or more to spare on every path out of them.
+====================================  ==================================================
 
 The other flops of each clock lie within 40 ps of each other at SS and FF, and
 every port register within 30 ps of its clock's mean at SS, TT and FF.

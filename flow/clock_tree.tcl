@@ -551,6 +551,39 @@ foreach name $stuck {
 detailed_placement
 estimate_parasitics -placement
 
+# LAGGED FLOPS
+# The flops in CLOCK_LAG_FLOPS take their clock through one more buffer below their leaf, so
+# that they capture later than the rest. Each group's reason is in the specification.
+set lag_pins [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $::env(CLOCK_LAG_FLOPS) {
+    if {[string match $pattern $name]} {
+      set clock_pin [$inst findITerm CLK]
+      dict lappend lag_pins [[$clock_pin getNet] getName] $clock_pin
+      break
+    }
+  }
+}
+if {[llength $::env(CLOCK_LAG_FLOPS)] && ![dict size $lag_pins]} {
+  error "clock_tree: CLOCK_LAG_FLOPS matches no flop"
+}
+dict for {net_name pins} $lag_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([mean $xs])}]
+  set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  [add_buffer $::env(CLOCK_LAG_BUFFER) clock_lag $x $y $pins] connect [$block findNet $net_name]
+}
+puts "Clock tree: [dict size $lag_pins] lag buffers for [llength [concat {*}[dict values $lag_pins]]] flops"
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK REPORT
 foreach clock [all_clocks] {
   set arrivals {}

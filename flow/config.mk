@@ -111,6 +111,13 @@ export SRAM_CLOCK_ADVANCE_PS = 60
 export CLOCK_DIRECT_GATES = g_band*.u_correlator.u_capture_gate.u_icg g_band*.u_correlator.u_tone_gate.u_icg \
 	g_band*.u_correlator.u_config_gate.u_icg u_window.u_config_gate.u_icg
 export GATE_CLOCK_ADVANCE = u_regfile.u_loop_gain_gate.u_icg 30 u_mm_detector.u_capture_gate.u_icg 15
+# Flops clocked late through one more buffer below their leaf, for setup paths that repair
+# cannot close and whose own outputs have time to spare (specification, Clock tree).
+export CLOCK_LAG_FLOPS = u_loop_filter.proportional_q?1[2-9]?* u_loop_filter.proportional_q?2[0-3]?* \
+	u_delay_estimator.u_cordic.g_pair?[12]?.g_full.x_q?29?* \
+	u_delay_estimator.u_cordic.g_pair?[12]?.g_full.x_q?3[0-3]?* \
+	u_delay_estimator.u_cordic.g_pair?4?.g_full.x_q?3[0-3]?*
+export CLOCK_LAG_BUFFER = BUFx2_ASAP7_75t_L
 # The chains are stitched again along the clock branches once the tree is built.
 export SCAN_CHAIN_TREE_FILE = $(RESULTS_DIR)/scan_chains_tree.tsv
 # Inputs isolated in the RTL, whose hold delay belongs behind the isolation gates.

@@ -22,6 +22,7 @@ STAMPS = $(FLOW_RESULTS)/stamps
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(or $(DESIGN_JSON),design.json) 2>/dev/null)
 FUNC_SDC = constraints/lafayette_cdr_func.sdc
 ROUTE_CORES = 8
+HOLD_SLOW_MARGIN = 5
 
 SYNTH_INPUTS = $(or $(DESIGN_JSON),design.json) $(RTL_FILES) $(FUNC_SDC)
 FLOORPLAN_INPUTS = flow/core_size.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/rc.tcl
@@ -41,7 +42,7 @@ endef
 $(eval $(call stage-digest,synth,SYNTHESIS CONSTRAINTS,$(SYNTH_INPUTS)))
 $(eval $(call stage-digest,floorplan,FLOORPLAN,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage-digest,place,PLACEMENT,$(PLACE_INPUTS)))
-$(eval $(call stage-digest,cts,CLOCK_TREE,$(CTS_INPUTS) $(FUNC_SDC)))
+$(eval $(call stage-digest,cts,CLOCK_TREE,$(CTS_INPUTS) $(FUNC_SDC),$(HOLD_SLOW_MARGIN)))
 $(eval $(call stage-digest,grt,ROUTING_AND_REPORTS,$(GRT_INPUTS)))
 $(eval $(call stage-digest,route,ROUTING_AND_REPORTS,$(ROUTE_INPUTS),$(ROUTE_CORES)))
 $(eval $(call stage-digest,eco,ROUTING_AND_REPORTS ECO,$(ECO_INPUTS) $(FUNC_SDC),$(ECO_PASSES)))
@@ -75,11 +76,15 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.dig
 	$(ORFS) do-place
 
 # The tree is built by the project's own script. Hold is repaired in a session of the fast
-# corner alone, and the result stands in for the tree step's database.
+# corner alone, then in one of the slow corner alone with a smaller margin (HOLD_SLOW_MARGIN),
+# and the result stands in for the tree step's database.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.digest
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast
-	cp -p $(FLOW_RESULTS)/4_2_hold.odb $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_2_hold CORNERS=fast \
+		HOLD_INPUT=4_1_cts.odb HOLD_OUTPUT=4_2_hold.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=4_3_hold_slow CORNERS=slow \
+		HOLD_INPUT=4_2_hold.odb HOLD_OUTPUT=4_3_hold_slow.odb HOLD_SLACK_MARGIN=$(HOLD_SLOW_MARGIN)
+	cp -p $(FLOW_RESULTS)/4_3_hold_slow.odb $@
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.digest
 	$(ORFS) do-5_1_grt

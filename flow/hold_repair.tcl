@@ -1,9 +1,11 @@
-# The flow runs this with the fast corner alone. With both corners in one session, OpenSTA
-# gives reg_clk the slow corner's latency up to its gate at the fast corner too, and hold
-# repair would then pad every path into the register file.
+# The flow runs this once with the fast corner alone and then once with the slow corner
+# alone. With both corners in one session, OpenSTA gives reg_clk the slow corner's latency up
+# to its gate at the fast corner too, and hold repair would then pad every path into the
+# register file. The slow pass catches the few paths whose clock skew grows faster than their
+# data delay at SS, such as scan_en into the test enables, which the shift mode times.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_db $::env(RESULTS_DIR)/$::env(HOLD_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 
 set ::clock_tree_built 1
@@ -48,4 +50,4 @@ estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
 
-orfs_write_db $::env(RESULTS_DIR)/4_2_hold.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(HOLD_OUTPUT)

@@ -84,6 +84,37 @@ foreach {name advance} $gate_list {
   }
 }
 
+# FLOPS CLOCKED LATE
+# The flops in CLOCK_LAG_FLOPS take their clock through one more buffer on purpose, so they are
+# kept out of the flop skew as well, and reported as a group of their own.
+if {![info exists ::env(CLOCK_LAG_FLOPS)]} {
+  lappend failures "CLOCK_LAG_FLOPS is not set, so the flops clocked late are unknown"
+  set lag_patterns {}
+} else {
+  set lag_patterns $::env(CLOCK_LAG_FLOPS)
+}
+foreach pattern $lag_patterns {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    lappend failures "CLOCK_LAG_FLOPS names $pattern, which matches no instance"
+  }
+}
+
+proc lagged {name} {
+  foreach pattern $::lag_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # CONSTRAINTS
 # The flow leaves scan_en free for hold repair. Functional mode holds it low.
 set ::env(SCAN_ENABLE_FREE) 0
@@ -292,7 +323,7 @@ foreach clock $clock_names {
 foreach clock $clock_names {
   if {![dict exists $clock_means $clock]} continue
   set mean [dict get $clock_means $clock]
-  set offsets [dict create sram {}]
+  set offsets [dict create sram {} lagged {}]
   foreach name [dict keys $advanced_gates] {
     dict set offsets $name {}
   }
@@ -302,6 +333,8 @@ foreach clock $clock_names {
     if {$sink_clock ne $clock} continue
     if {$group eq "sram"} {
       dict lappend offsets sram [expr {$arrival - $mean}]
+    } elseif {$group in {gated free} && [lagged $name]} {
+      dict lappend offsets lagged [expr {$arrival - $mean}]
     } elseif {$group in {gated free} && [dict exists $advanced_gates $gate_name]} {
       dict lappend offsets $gate_name [expr {$arrival - $mean}]
     } elseif {$group in {gated free}} {

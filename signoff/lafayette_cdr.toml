@@ -27,6 +27,12 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_en is free in shift, so the synchronizers' reset inputs are searched too; both resets are held high for the whole shift and each still enters its own two-stage synchronizer"
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
