@@ -563,7 +563,8 @@ has five parts.
   up last.
 
 Every clock buffer is LVT and every gate RVT. The ECO stage swaps no clock
-cell, so the threshold of each clock cell is the one that the tree step chose.
+cell but a lag buffer (below), so the threshold of every other clock cell is the
+one that the tree step chose.
 
 Three groups are clocked ahead of the mean on purpose. The tree gives them the
 lead, and ``check-clock`` leaves them out of the flop skew and reports each
@@ -606,6 +607,10 @@ pairs 1 and 2, ``x_q[31]`` to         behind the previous pair's sign register, 
 ``x_q[33]`` of pair 4                 by up to 12.4 ps at SS in the same layout, with
                                       26 ps or more to spare on every path out of them.
 ====================================  ==================================================
+
+Where a path into a lagged flop still fails after the ECO stage's setup swaps,
+that pass makes the flop's lag buffer RVT, which clocks the flops on it a few
+ps later, as long as every path out of them keeps 10 ps (``ECO_LAG_MARGIN_PS``).
 
 The other flops of each clock lie within 40 ps of each other at SS and FF, and
 every port register within 30 ps of its clock's mean at SS, TT and FF.

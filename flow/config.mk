@@ -140,3 +140,5 @@ export ECO_LEAKAGE_SETUP_MARGIN_PS = 30
 export ECO_LEAKAGE_RVT_MARGIN_PS = 150
 # The setup pass repairs every path below this slack at SS.
 export ECO_SETUP_MARGIN_PS = 5
+# A lag buffer is made slower only while every path out of its flops keeps this much setup.
+export ECO_LAG_MARGIN_PS = 10

@@ -159,6 +159,47 @@ for {set round 0} {$repair eq "setup" && $round < 20} {incr round} {
   if {!$round_swaps} break
 }
 
+# LAG BUFFERS
+# A path into a lagged flop (CLOCK_LAG_FLOPS) that still fails gets that flop's lag buffer one
+# threshold slower, LVT to RVT, which clocks every flop on it a few ps later. It is swapped only
+# while every path out of those flops keeps ECO_LAG_MARGIN_PS. No other clock cell is swapped.
+if {$repair eq "setup"} {
+  set lag_swaps 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} continue
+    set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $endpoint]] findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set clock_net [$clock_pin getNet]
+    set buffer ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "" || ![string match clock_lag_* [$buffer getName]]} continue
+    if {![regexp {^(.*)_ASAP7_75t_L$} [[$buffer getMaster] getName] -> base]} continue
+    set spare 1
+    foreach iterm [$clock_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set flop [$iterm getInst]
+      foreach output [$flop getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set slack [get_property [sta::find_pin "[string map {\\ {}} [$flop getName]]/[[$output getMTerm] getName]"] slack_max]
+        if {$slack ne "INF" && $slack < $::env(ECO_LAG_MARGIN_PS)} {
+          set spare 0
+        }
+      }
+    }
+    if {!$spare} continue
+    $buffer swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    puts $swap_file "[$buffer getName] ${base}_ASAP7_75t_R"
+    incr lag_swaps
+  }
+  incr swapped $lag_swaps
+  puts "ECO $repair at $corner: $lag_swaps lag buffers swapped to RVT"
+}
+
 close $swap_file
 puts "ECO $repair at $corner: $swapped cells swapped"
 
