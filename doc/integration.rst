@@ -10,8 +10,8 @@ on the register clock. The function, ports and registers are given in the
 specification (Lafayette-CDR specification) and the interface note
 (Lafayette-CDR interface).
 
-These notes describe release 1.1, whose layout was built and signed off by
-``make signoff`` from a clean clone of commit ``4e03e83`` (SIGNOFF PASS). That
+These notes describe release 1.2, whose layout was built and signed off by
+``make signoff`` from a clean clone of commit ``c34f17d`` (SIGNOFF PASS). That
 run also wrote the hand-off views and ran the project's checks on the final
 database; of those, ``check-clock`` failed on the flop skew at SS (section
 Clocks and port timing). Unless a table names another run, a figure comes
@@ -119,12 +119,12 @@ check, with each rail held ideal at its six M9 pin shapes.
 rail    limit  block (estimate)    left for the chip's grid
 ======  =====  ==================  ===============================
 VDD     2%     0.71%               1.29%
-VSS     2%     0.69%               1.31%
+VSS     2%     0.68%               1.32%
 ======  =====  ==================  ===============================
 
 The chip's grid must therefore keep its own drop, from the supply to the M9
-pins of every copy, within 1.29% on VDD and 1.31% on VSS. For that analysis a
-copy draws 22.95 mW at TT with each SRAM at 3 mW (sign-off ``power``,
+pins of every copy, within 1.29% on VDD and 1.32% on VSS. For that analysis a
+copy draws 23.10 mW at TT with each SRAM at 3 mW (sign-off ``power``,
 ``test=workload`` activity, estimate).
 
 Clocks and port timing
@@ -141,26 +141,29 @@ its extracted parasitics and the ``func`` constraints, one corner a session
 =========================================  ======================  ======================  ======================
 figure (ps)                                SS                      TT                      FF
 =========================================  ======================  ======================  ======================
-``clk`` at 3,229 flops, mean (min to max)  269.0 (244.6 to 286.7)  199.7 (178.6 to 213.3)  160.3 (140.9 to 175.9)
-``clk`` flop skew, led groups left out     42.1                    34.8                    35.0
-``reg_clk`` at 312 flops, mean             269.9 (244.2 to 282.6)  190.9 (177.5 to 200.0)  148.0 (139.3 to 157.2)
+``clk`` at 3,229 flops, mean (min to max)  262.3 (239.5 to 297.1)  192.9 (171.3 to 218.6)  153.6 (133.2 to 175.6)
+``clk`` flop skew, led and lagged groups   41.2                    35.2                    32.3
+left out
+``reg_clk`` at 312 flops, mean             266.2 (242.6 to 275.1)  186.0 (170.2 to 194.4)  142.5 (131.1 to 150.3)
 (min to max)
-SRAM clock pins, mean                      212.9                   158.8                   128.0
-detector capture registers (350), mean     -13.9                   -10.8                   -8.4
+SRAM clock pins, mean                      226.6                   166.8                   133.2
+detector capture registers (350), mean     -0.9                    -2.5                    -3.0
 offset
-loop gain registers (16), mean offset      -25.1                   -12.9                   -6.6
-``clk`` port registers (616), worst        18.2                    15.8                    20.7
+loop gain registers (16), mean offset      -22.6                   -14.8                   -10.3
+lagged registers (26), mean offset         +29.2                   +21.7                   +17.3
+``clk`` port registers (618), worst        22.1                    20.8                    20.3
 offset from the mean
-``reg_clk`` port registers (268), worst    25.7                    13.5                    9.2
+``reg_clk`` port registers (268), worst    23.5                    15.8                    11.3
 offset from the mean
 =========================================  ======================  ======================  ======================
 
 The limit for the port registers is 30 ps from the mean at every corner
-(specification, Timing), and the tree meets it without any change after
-routing. The SRAMs, the loop gain registers and the detector's capture
-registers are clocked ahead on purpose (specification, Clock tree). The flop
-skew at SS, 42.1 ps, is above the specification's 40 ps; it does not enter the
-port budgets, which count from the port registers' mean.
+(specification, Timing), and the tree meets it. The SRAMs, the loop gain
+registers and the detector's capture registers are clocked ahead on purpose,
+and 26 capture registers of the loop filter and the CORDIC are clocked late on
+purpose (specification, Clock tree). The flop skew at SS, 41.2 ps, is above
+the specification's 40 ps; it does not enter the port budgets, which count
+from the port registers' mean.
 
 The Liberty views give the clock tree path from the ``clk`` pin as follows
 (``write_timing_model`` in ``make handoff``):
@@ -168,9 +171,9 @@ The Liberty views give the clock tree path from the ``clk`` pin as follows
 ======  =====================  =====================
 corner  minimum, rise / fall   maximum, rise / fall
 ======  =====================  =====================
-SS      194.9 / 195.9 ps       282.4 / 289.5 ps
-TT      146.2 / 149.6 ps       212.2 / 223.6 ps
-FF      118.2 / 122.6 ps       175.6 / 185.5 ps
+SS      207.3 / 204.9 ps       295.7 / 299.6 ps
+TT      152.3 / 152.9 ps       217.9 / 225.7 ps
+FF      121.4 / 122.9 ps       175.2 / 182.7 ps
 ======  =====================  =====================
 
 ``check-clock`` reads the ``func`` constraints, with a ``BUFx4_ASAP7_75t_R``
@@ -212,24 +215,24 @@ block's own port timing on the final database. Each figure agreed within
 ======  ==================================  =================================  ============================
 corner  input setup                         input hold                         clock-to-output
 ======  ==================================  =================================  ============================
-SS      571.39 ps (``s_axi_araddr[1]``)     202.52 ps (``scan_in[7]``)         518.42 ps (``scan_out[1]``)
-TT      394.21 ps (``s_axi_araddr[1]``)     142.40 ps (``scan_in[7]``)         372.09 ps (``rot_code[18]``)
-FF      293.40 ps (``s_axi_araddr[1]``)     117.09 ps (``scan_in[0]``)         292.59 ps (``rot_code[19]``)
+SS      558.59 ps (``s_axi_araddr[2]``)     180.04 ps (``s_axi_awaddr[2]``)    539.29 ps (``rot_code[4]``)
+TT      380.35 ps (``s_axi_araddr[9]``)     133.75 ps (``sym_decision[44]``)   394.08 ps (``rot_code[4]``)
+FF      282.46 ps (``s_axi_araddr[9]``)     112.92 ps (``sym_decision[44]``)   310.88 ps (``rot_code[4]``)
 ======  ==================================  =================================  ============================
 
 The same check set the views against the ``func`` budgets, with the clock
-arrival at the reference register taken from the block's own timing (267.0 ps
-at SS, 159.9 ps at FF). The tightest ports:
+arrival at the reference register taken from the block's own timing (257.7 ps
+at SS, 151.3 ps at FF). The tightest ports:
 
-======  ======  ===================  ==============================================  ========  ========
-check   corner  port                 used                                            limit     spare
-======  ======  ===================  ==============================================  ========  ========
-setup   SS      ``sym_valid``        470 ps input delay + 267.0 ps arrival +         913 ps    51.0 ps
-                                     125.0 ps setup = 862.0 ps
-output  SS      ``rot_code[1]``      548.8 ps clock-to-output at 20 fF + 500 ps      913 ps    131.1 ps
-                                     output delay - 267.0 ps arrival = 781.9 ps
-hold    FF      ``scan_in[0]``       117.1 ps hold + 8 ps = 125.1 ps                 159.9 ps  34.8 ps
-======  ======  ===================  ==============================================  ========  ========
+======  ======  =====================  ==============================================  ========  ========
+check   corner  port                   used                                            limit     spare
+======  ======  =====================  ==============================================  ========  ========
+setup   SS      ``sym_valid``          470 ps input delay + 257.7 ps arrival +         913 ps    43.2 ps
+                                       142.1 ps setup = 869.8 ps
+output  SS      ``rot_code[4]``        575.7 ps clock-to-output at 20 fF + 500 ps      913 ps    94.9 ps
+                                       output delay - 257.7 ps arrival = 818.1 ps
+hold    FF      ``sym_decision[44]``   112.9 ps hold + 8 ps = 120.9 ps                 151.3 ps  30.4 ps
+======  ======  =====================  ==============================================  ========  ========
 
 The limits are one core period less the setup uncertainty, and for hold the
 arrival at the reference register.
@@ -237,27 +240,27 @@ arrival at the reference register.
 Hold at the inputs
 ~~~~~~~~~~~~~~~~~~
 
-Every input has 0 ps of minimum delay in the budgets, against about 160 ps of
+Every input has 0 ps of minimum delay in the budgets, against about 150 ps of
 clock insertion at FF. The block repairs that hold itself, with ``BUFx2``
 delay on the input paths (``make hold-count`` on the final database):
 
 ================================  ==============  ==============
-input group                       hold buffers    1.0
+input group                       hold buffers    1.1
 ================================  ==============  ==============
-symbol pins (behind the           689             527
+symbol pins (behind the           651             689
 isolation gates and before them)
-register port (``s_axi_*``)       50              48
-sample pins (``band_*``)          2               2
-control pins                      4               5
-scan pins                         19              30
+register port (``s_axi_*``)       40              50
+sample pins (``band_*``)          0               2
+control pins                      4               4
+scan pins                         19              19
 ================================  ==============  ==============
 
 So a chip register at these ports that launches at the clock's mean arrival,
 with 8 ps of hold uncertainty, needs no more than the 0 ps minimum delay: the
-views give each input's hold figure, and the tightest, ``scan_in[0]`` at FF,
-leaves 34.8 ps. A chip that clocks its launching registers earlier than the
+views give each input's hold figure, and the tightest, ``sym_decision[44]``
+at FF, leaves 30.4 ps. A chip that clocks its launching registers earlier than the
 mean by more than that margin must add its own delay. The detector's capture
-registers are clocked 8 to 14 ps ahead of the mean (table above), which the
+registers are clocked 1 to 3 ps ahead of the mean (table above), which the
 figures include. The AXI ports are set against two core
 periods, as ``reg_clk`` gives them.
 
@@ -475,17 +478,17 @@ counted at 3 mW each, as the specification counts them for IR drop.
 run             std cells     of which     SRAMs          total       std cells against
                               leakage      (4 x 3 mW)                 full load
 ==============  ============  ===========  =============  ==========  ==================
-full load       10.399 mW     0.066 mW     12 mW          22.40 mW    100%
-two-band load   6.039 mW      0.068 mW     12 mW          18.04 mW    58.1% (limit 75%)
-idle            1.449 mW      0.089 mW     12 mW          13.45 mW    13.9% (limit 15%)
+full load       10.554 mW     0.083 mW     12 mW          22.55 mW    100%
+two-band load   6.129 mW      0.085 mW     12 mW          18.13 mW    58.1% (limit 75%)
+idle            1.527 mW      0.111 mW     12 mW          13.53 mW    14.5% (limit 15%)
 ==============  ============  ===========  =============  ==========  ==================
 
 All of these are estimates on the typical-only SRAM view. Multiplier power
-(1.104 mW at full load) comes from activity without cell delays, so glitches in
+(1.096 mW at full load) comes from activity without cell delays, so glitches in
 the partial-product adders are not counted. In the two-band run symbols arrive
 in half the cycles. With symbols in every cycle that run took 81.5% of full
-load on release 1.0's layout; it was not measured again on 1.1. Sign-off's own
-figure for the full-load workload is 22.95 mW.
+load on release 1.0's layout; it was not measured again on 1.1 or 1.2.
+Sign-off's own figure for the full-load workload is 23.10 mW.
 
 SRAM view
 ---------
@@ -505,8 +508,8 @@ The four SRAMs are ``fakeram_256x64`` macros, one history for each band, in a
 What is not signed off
 ----------------------
 
-One target of the specification is missed: the ``clk`` flops spread 42.1 ps
-at SS against 40 ps (34.8 ps at TT and 35.0 ps at FF pass). It does not enter
+One target of the specification is missed: the ``clk`` flops spread 41.2 ps
+at SS against 40 ps (35.2 ps at TT and 32.3 ps at FF pass). It does not enter
 the port budgets. These limits of the checks remain:
 
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
@@ -516,5 +519,5 @@ the port budgets. These limits of the checks remain:
 * The kit has no antenna rules, so no antenna check ran.
 * Only R0 was checked. There is no shift-mode Liberty view and no minimum
   clock-to-output, and no test patterns were generated.
-* Setup at SS passes with 6.4 ps and hold at FF with 5.7 ps, inside 28 ps and
+* Setup at SS passes with 3.2 ps and hold at FF with 5.5 ps, inside 28 ps and
   8 ps of uncertainty. Any change to the layout must be signed off again.

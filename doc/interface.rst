@@ -154,6 +154,10 @@ write of an illegal ``lane_offset`` or          SLVERR, the register keeps its o
 ``window_log2``
 ``band_enable`` cleared for a band whose valid  the band is ignored by the window count at once and made
 has stopped                                     inactive at the next close, its partial result discarded
+``band_enable`` set for a band that is not      the band becomes active at the next close, where every
+active                                          band's result is discarded and every history restarts
+                                                (all fill counts 0), so the skews from the following
+                                                close on compare the same windows
 band 0 disabled                                 every skew holds, ``STATUS[4]`` reads 0
 skew update and symbol update in one cycle      one coder update, at most one step per code
 register reset during a transfer                the transfer is abandoned with no response
@@ -161,8 +165,8 @@ core reset during a transfer                    register transfers complete; a `
                                                 SLVERR and zero data if ``STATUS[6]`` is set at its
                                                 address handshake or at the ``reg_clk`` edge that loads
                                                 its response; a response already given stays
-``HIST_SELECT`` written while a ``HIST_I`` read  the read uses the value held before its address
-is under way                                    handshake edge
+``HIST_SELECT`` written while a ``HIST_I``      the read uses the value held before its address
+read is under way                               handshake edge
 ``reg_clk_en`` high in two consecutive cycles   not allowed; the testbench flags it as an error
 ==============================================  ==========================================================
 

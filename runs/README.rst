@@ -45,6 +45,18 @@ clock slew 66 ps       ``t15``         ECO, extracted  +7.79      0            +
 clock slew 58 ps       ``t17``         global route    -7.7       -15.9        n/a        0         n/a     n/a          n/a
 clock slew 58 ps       ``t17``         ECO, extracted  +6.39      0            +5.67      n/a       0       n/a          n/a
 release 1.1            ``base``        ECO, extracted  +6.4       0            +5.7       n/a       0       6,696        54,423
+mended RTL             ``base``        placement       -27.9      n/a          n/a        n/a       n/a     n/a          n/a
+mended RTL             ``base``        tree, repairs   -47.3      n/a          n/a        n/a       n/a     n/a          n/a
+mended RTL             ``base``        global route    -51.3      -1,018       n/a        0         n/a     n/a          n/a
+mended RTL             ``base``        ECO, extracted  -24.0      -98          +5.5       n/a       0       6,754        n/a
+loop gains at loads    ``p1``          placement       -71.0      n/a          n/a        n/a       n/a     n/a          n/a
+loop gain lead 70 ps   ``t20``         tree, repairs   -35.0      n/a          n/a        n/a       n/a     n/a          n/a
+lagged captures        ``t21``         global route    -26.5      n/a          n/a        0         n/a     n/a          n/a
+lagged captures        ``t21``         ECO, extracted  -2.6       n/a          -0.8 SS    n/a       0       n/a          n/a
+lagged captures        ``t24``         ECO, extracted  -5.6       n/a          -3.0 SS    n/a       0       n/a          n/a
+lagged, scan_en hold   ``t25``         ECO, extracted  -0.77      n/a          +7.1 FF    n/a       0       n/a          n/a
+lag buffer RVT         ``t25e``        ECO, extracted  +3.2       0            +5.5       n/a       0       6,731        54,799
+release 1.2            ``base``        ECO, extracted  +3.2       0            +5.5       n/a       0       6,731        54,799
 =====================  ==============  ==============  =========  ===========  =========  ========  ======  ===========  ========
 
 The CI test (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
@@ -67,7 +79,13 @@ clone of ``0f30c0e``, with the ECO stage's clock pass and capture flop swap
 clone of ``4e03e83``, identical stage by stage to ``t17``
 (``release_1_1.rst``); the rows from ``t11`` on come from the project's own
 tree and their records are ``clock_tree_designs.rst`` and
-``clock_wire_fit.rst``. Hold before the tree is not meaningful and
+``clock_wire_fit.rst``. The rows from the mended RTL on are release 1.2's
+(``release_1_2.rst``): ``base`` there is the first layout of the mended RTL,
+``p1`` and ``t20`` to ``t25e`` start from its placement, and the release row
+is ``make signoff`` from a clean clone of ``c34f17d``, identical stage by
+stage to ``t25e``. The ECO rows of ``t21`` to ``t25`` are the ECO stage's own
+figures at SS and FF, since those layouts were not signed off. Hold before the
+tree is not meaningful and
 is repaired after it. Tree rows are the repair log's WNS after the setup
 repair of ``cts_repair.tcl``.
 
@@ -94,3 +112,5 @@ Records:
   swaps (``power_leakage.rst``)
 * Clock tree designs for 1.1, judged at the tree stage, and the routed kept
   tree (``clock_tree_designs.rst``)
+* Release 1.2: the mended RTL laid out again, the lagged captures and the
+  hold passes, and its clean-checkout sign-off (``release_1_2.rst``)
